@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was read against the requirements for ordinary operation, for limits,
+errors and mode changes, and for budgets, by working concrete cases through it.
+Each fault found is listed below with its failing case, the fix now in the
+specification, and the test or run that covers it. A row stays open until that
+test or run exists and passes. No requirement was eased.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A suitable unit whose 256 escapes lie in rows 0 to 7 gives 144 beats in
+       the refinement's first 64 cycles against 64 that the port moves, so the
+       unit takes about 336 cycles against 280.
+     - high
+     - Header plus two ordered sub-streams in tagged beats (at most 232 beats a
+       unit). Escape levels wait in a queue of at least 96 beats.
+     - bench runs ``test=clustered`` (256 escapes in rows 0 to 7, and 257) and
+       ``test=workload``, each asserting the unit interval
+   * - R2
+     - At the unit switch the refinement set took the next unit's palette and
+       QP, so unit k-1 was rebuilt with unit k's entries.
+     - high
+     - Three parameter sets in a chain, and each lane copies the incoming set
+       at its own start.
+     - bench run ``test=natural``: consecutive units with different palettes,
+       sizes and QPs, bit-exact against the model
+   * - R3
+     - All lanes completed words in the same eight cycles, four writes a cycle
+       into a single-port memory.
+     - high
+     - Lane l starts each unit 8 l cycles after lane 0, one write a cycle.
+     - every bench run, and the staging assertion in the lanes
+   * - R4
+     - Costing every candidate meant 128 distances a cycle, and the above
+       indices at a row turn came a cycle late (287 cycles a unit).
+     - medium
+     - Distortion estimated from the distance between entries; every candidate
+       is one of the nine indices known to the word.
+     - ``test=natural`` (copy-left runs, copy-above across row turns); the
+       refinement's placed slow-corner timing
+   * - R5
+     - A rewrite from 540 to 500 of a pixel of 500 with a carry of 40 counted
+       +40 of distortion.
+     - medium
+     - Lanes add distortion against the source pixels, and the refinement adds
+       its estimates. The escape memory holds levels only.
+     - ``test=natural``, summary against the model
+   * - R6
+     - A core reset at beat 500 of a CTU left every later CTU out of step.
+     - medium
+     - ``pixel_last`` and ``palette_last``, with CTU numbers (see S1).
+     - ``test=core_reset``
+   * - R7
+     - At QP 0 a full-scale pixel needs an 11-bit level.
+     - medium
+     - The escape QP is clamped to at least 4.
+     - ``test=natural`` with QP below 4 and full-scale pixels
+   * - R8
+     - The macros' Liberty power was counted twice, and idle SRAMs were clocked
+       in shift.
+     - medium
+     - Each SRAM's clock is gated when idle and in shift. ``macro_mw`` is the
+       specification's figure less the Liberty's own power.
+     - open until both IR runs list each macro's power
+   * - R9
+     - Shift groups equal within 16 flops do not give 16 chains within two
+       flops.
+     - medium
+     - Groups equal within 8 flops.
+     - open until the chain-balance script runs on the stitched netlist
+   * - R10
+     - The control tree and the separate roots break 60 ps of skew.
+     - medium
+     - One latency target for the rise, fall and control trees, with delay
+       added to the shorter ones.
+     - open until the skew script runs after the tree and after routing
+   * - R11
+     - The U needs 347.5 um of width against a 350 um core.
+     - high
+     - Core at least 170 um tall and channels at least 7 um. A 62 % outline
+       that cannot hold the U grows to the smallest 2:1 outline that can.
+     - the floorplan check script on the placed design
+   * - R12
+     - The sign-off size ceiling is twice the planned size.
+     - none
+     - None. The ceiling bounds synthesis, and the lane-count rule holds the
+       size.
+     - the run table's cell counts for each lane count tried
+   * - R13
+     - SRAM input hold buffers approach the 7 % area limit.
+     - medium
+     - SRAM clocks scheduled early by a stated offset, input registers at the
+       channel mouths.
+     - open until the hold-buffer script runs after routing
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset the palette side resumes at the next unit and the
+       pixel side at the next CTU, so palettes and pixels pair wrongly for
+       good. A clean start also dropped the first CTU.
+     - high
+     - A first-beat flag and CTU number in pixel bits 127 to 120, and a
+       descriptor flag with CTU and unit numbers in the descriptor. After reset
+       both sides look for the start of a CTU and drop the older one until the
+       numbers agree.
+     - ``test=core_reset``, with the two inputs at different CTUs
+   * - S2
+     - A single-port escape memory cannot take the lanes' writes, a read for
+       the reconstruction and another for the stream within 560 cycles (768
+       accesses with 256 scattered escapes).
+     - high
+     - Each escape word is read once, in step with its final indices, for both
+       uses, and the escape levels wait in a queue of at least 96 beats.
+     - ``test=workload`` and ``test=clustered``, with the unit interval
+       asserted
+   * - S3
+     - With the escape QP clamped to 4, a decoder that uses the signalled QP 0
+       rebuilds a level of 1000 as 625.
+     - medium
+     - The effective QP is sent in the unit header, and the coding unit must
+       be signalled with it.
+     - ``test=natural``, header against the model
+   * - S4
+     - Register writes during traffic changed units already in flight, and a
+       pair of writes left units between them with a mixed set.
+     - medium
+     - Every unit takes a snapshot of the active registers at its descriptor.
+       Writes become active together at the next descriptor of unit 0 after a
+       commit.
+     - ``test=registers``: writes and commits during traffic
+   * - S5
+     - At 280 cycles the searched set holds unit k+1's palette when the
+       refinement starts unit k at about cycle 288.
+     - high
+     - Lanes copy the incoming set at their start, and the incoming set moves
+       to the searched one only after the refinement has taken the previous
+       searched set.
+     - ``test=natural`` and ``test=workload`` at full throughput, bit-exact

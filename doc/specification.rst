@@ -1,0 +1,452 @@
+Platypus-PAL specification
+==========================
+
+Platypus-PAL is the palette-mode engine of an HEVC screen-content encoder. For
+every 32x32 coding unit of a 4:4:4, 10-bit CTU it assigns each pixel to the
+nearest entry of a palette chosen upstream or to escape, quantizes and
+reconstructs the escapes with error feedback along the traverse scan, refines
+the index map of the previous unit for run cost, and streams the result to the
+entropy coder, the reconstruction to the loop filter and a rate and distortion
+summary to mode decision. The chip carries eight instances, one for each
+encode pipe.
+
+The block is one flat level in ASAP7 with the top module ``platypus_pal``. It
+runs at 1.05 GHz, holds 20 SRAM macros and has full scan in 16 chains. Ports,
+stream formats and registers are given in :doc:`interface`.
+
+Size and lane count
+-------------------
+
+The parameter ``LANES`` sets the number of search lanes. A unit has four row
+groups of eight rows, so ``LANES`` divides four and is 2 or 4. Lane ``l``
+processes the row groups ``g`` with ``g mod LANES = l``. The lane count is the
+one whose synthesized size comes nearest 83,000 placed cells. Every memory
+exists at every lane count.
+
+A unit interval of at most ``1120 / LANES`` core cycles (280 at four lanes) is
+required for every unit, whatever its content.
+
+Data organization
+-----------------
+
+A CTU is 64x64 pixels in four units. Unit ``u`` covers rows ``32 (u / 2)`` to
+``32 (u / 2) + 31`` and columns ``32 (u mod 2)`` to ``32 (u mod 2) + 31`` of
+the CTU. Within a unit, ``r`` is the row (0 to 31) and ``c`` the column (0 to
+31).
+
+A pixel is 30 bits: Y in bits 9 to 0, Cb in bits 19 to 10 and Cr in bits 29 to
+20. Palette entries have the same layout. A memory word of the CTU buffers
+holds four horizontally adjacent pixels of one unit row, pixel ``p`` (column
+``4 w + p``) in bits ``30 p + 29`` to ``30 p``. Bits 127 to 120 are zero.
+
+Row group ``g = r / 8`` of every unit is held in bank ``g`` at address
+``{u[1:0], r[2:0], w[2:0]}``, where ``w = c / 4`` is the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+     - Written by
+     - Read by
+   * - Original CTU
+     - fakeram_256x128
+     - 8, two CTU sets of four banks
+     - four pixels of a row
+     - tile loader
+     - search lanes
+   * - Reconstructed CTU
+     - fakeram_256x128
+     - 8, two CTU sets of four banks
+     - four pixels of a row
+     - output packer
+     - reconstruction output
+   * - Index map
+     - fakeram7_256x32
+     - 2, one for each unit in flight
+     - four indices of a row, 8 bits each
+     - search lanes
+     - refinement
+   * - Escape levels
+     - fakeram_256x128
+     - 2, one for each unit in flight
+     - four slots of 32 bits
+     - search lanes
+     - output packer
+
+The index map and the escape memory are addressed by position, ``{r[4:0],
+w[2:0]}``. Byte ``p`` of an index word holds the index of column ``4 w + p``
+in bits 5 to 0 (bits 7 and 6 are zero). Slot ``p`` of an escape word (bits
+``32 p + 31`` to ``32 p``) holds the three levels of column ``4 w + p``, Y
+level in bits 9 to 0, Cb in 19 to 10, Cr in 29 to 20, bits 31 and 30 zero.
+Indices 0 to 31 name palette entries, and index 32 marks an escape.
+
+Units ``k`` use index map ``k mod 2`` and escape memory ``k mod 2``, counted
+over every unit since reset. A word of the escape memory is written only when
+it holds at least one escape. The lanes record those words in a 256-bit escape
+bitmap that travels with the unit, so a stale word is never read.
+
+Each SRAM sits behind a wrapper (``sram_256x128``, ``sram_256x32``). The
+wrapper forces the chip enable low while ``scan_en`` is high, and gates the
+macro clock with a clock gate of its own that is enabled only in a cycle with an
+access. That gate's test enable is tied low, because the macro holds no scan
+state, so an SRAM draws only leakage in shift and while idle. The macros have no
+write mask, so words are always written whole. Read data is registered before
+any logic, so the whole of a cycle is left for the macro's read.
+
+Traverse scan
+-------------
+
+Positions of a unit are visited row by row. Even rows run left to right and odd
+rows right to left. The scan index of row ``r``, column ``c`` is ``32 r + c``
+for even ``r`` and ``32 r + 31 - c`` for odd ``r``. In this order the position
+before the first of a row is the one directly above it.
+
+Nearest-entry search
+--------------------
+
+Every unit carries its own parameter set (see Parameter sets): the palette of
+``N`` entries (1 to 32), the weights ``wY``, ``wCb``, ``wCr`` (4 bits each), the
+escape threshold ``T`` and the escape quantizer values. For a pixel value ``x``
+and an entry ``e`` the weighted distance is::
+
+   D(x, e) = wY |xY - eY| + wCb |xCb - eCb| + wCr |xCr - eCr|
+
+which needs 16 bits. The search takes the smallest ``D`` over entries 0 to
+``N - 1``. Of equal distances the lowest index wins. The position is an escape
+(index 32) when that smallest distance exceeds ``T``, otherwise it takes the
+winning index.
+
+Escape quantization
+-------------------
+
+The quantization parameter used for escapes is ``qp_eff = max(qp, 4)``, where
+``qp`` (0 to 51) comes from the unit descriptor. Below 4 a 10-bit level cannot
+rebuild a full-scale pixel. The effective QP is sent in the unit's header, and
+the coding unit must be signalled with it whenever it holds an escape. With
+``QS[i]`` and ``LS[i]`` the quantizer and level scale tables of the register
+bank, ``s = qp_eff / 6`` and ``m = qp_eff mod 6``, each component ``v`` of an
+escape is quantized and rebuilt as::
+
+   level = min(1023, (v QS[m] + 2^(13 + s)) >> (14 + s))
+   rebuilt = min(1023, ((level LS[m]) << s) + 32) >> 6)
+
+With the default tables and ``qp_eff = 4`` the level equals the value.
+
+The escape threshold of a unit is computed once, when its descriptor arrives::
+
+   T = min(65535, ((ESCAPE_THRESHOLD LS[m]) << s) >> 6)
+
+Error feedback
+--------------
+
+Within a row, the reconstruction error of each position carries to the next
+position of the same row in scan order. For the first position of every row the
+carry is zero. For each component::
+
+   x = min(1023, max(0, source + carry))
+   e = x - rebuilt
+   carry(next) = min(127, max(-128, e))
+
+where ``rebuilt`` is the chosen entry's component for a palette position and the
+rebuilt escape value for an escape. The search and the quantizer both act on
+``x``, not on the source pixel.
+
+The lanes add up the distortion of the unit as the sum over its positions of
+``D(source, rebuilt)``, with the unit's weights and the source pixel before the
+carry.
+
+Lane schedule
+-------------
+
+A lane interleaves eight rows of one row group, one pixel a cycle. In cycle
+``t`` of a row group it takes row ``t mod 8`` of the group and that row's
+``(t / 8)``-th position in scan order, so each row's error loop has eight cycles
+to close. A lane with two row groups (two lanes in all) processes them one
+after the other. Lane ``l`` starts every unit ``8 l`` cycles after lane 0, so
+the lanes' completed words reach the index map and the escape memory one a
+cycle, and a single port takes them.
+
+Each lane stages the four positions of each of its rows in registers and writes
+a whole word when the fourth position of the word, in scan order, is done. A
+staged word must be written before it can be overwritten, and the RTL asserts
+this.
+
+Parameter sets
+--------------
+
+The descriptor and palette of a unit, and a copy of the active register values,
+form the unit's parameter set. Three sets stand in a chain:
+
+#. incoming: filled from the palette port, beat by beat;
+#. searched: the unit that the lanes work on;
+#. refined: the unit that the refinement and the packer work on.
+
+Each lane copies the incoming set into its own copy at its own start of the
+unit. Once the last lane has started the unit and the refinement has taken the
+searched set into the refined one, the incoming set moves to the searched one
+and is free for the next unit's palette. Each unit is therefore searched,
+refined and rebuilt with its own palette, QP and register values.
+
+Register values enter a set when its descriptor is accepted, from the active
+copy of the register bank. Writes on the register port change the written copy
+only. A write of 1 to bit 0 of ``COMMIT`` requests a commit. The written values
+become active when the palette port next accepts a descriptor of unit 0, so
+they take effect for a whole CTU at once, and never in the middle of a unit in
+flight. From reset the active and written copies both hold the reset values.
+
+Each set also holds the refinement limits, computed from its copy of
+``LAMBDA`` and ``RUN_BITS`` after the descriptor arrives::
+
+   limit = 0                                 if run bits = 0
+   limit = 131071                            if lambda = 0 and run bits > 0
+   limit = (256 runbits - 1) / lambda + 1    otherwise
+
+A copy is affordable when the entry distance is below the limit, which is the
+same as ``lambda D < 256 runbits``.
+
+Run-cost refinement
+-------------------
+
+The refinement rewrites the indices of unit ``k - 1`` while the lanes search
+unit ``k``. It starts a unit once lane 0 to ``LANES - 1`` have written their
+last words of it, reads one index word a cycle in scan order (words 0 to 7 of
+even rows, 7 to 0 of odd rows) and decides four positions a cycle.
+
+For each position in scan order, with own index ``i``, the final index ``f`` is
+found as follows:
+
+#. An escape keeps index 32.
+#. The left candidate ``L`` is the final index of the previous position in
+   scan order (none for the first position of the unit). The above candidate
+   ``A`` is the final index of the position directly above (none in row 0).
+#. A candidate is acceptable when it exists, is not 32, differs from ``i`` and
+   ``De = D(entry i, entry candidate)`` is below the candidate's limit
+   (``limit_left`` for ``L``, ``limit_above`` for ``A``).
+#. With both acceptable, the one of smaller ``De`` wins, and ``L`` on a tie.
+   With one acceptable, it wins. With none, ``f = i``.
+
+The entry distance uses the unit's weights, so it bounds the distortion that
+the rewrite can add. The refinement adds ``De`` of every rewritten position to
+the unit's distortion, and counts the runs: every position whose final index
+differs from that of the previous position in scan order starts a run, the first
+position of the unit included. The refinement never reads pixel values or the
+escape memory.
+
+Within a cycle the four positions form a serial chain through their left
+candidates, but every candidate is one of the own indices of the word, the
+final indices above it (from a line buffer, or from the previous word at a row
+turn) or the previous word's last final index, so the chain is a select among
+comparisons made in advance.
+
+Output packer
+-------------
+
+The packer takes the final indices four a cycle. For each word that the escape
+bitmap marks, it reads the escape word once and uses it twice: to rebuild the
+escapes' pixels, and to queue their levels for the stream. It rebuilds every
+position, from the final index's entry or from the escape levels, and writes the
+word into the reconstructed CTU at the same bank and address as in the
+original CTU.
+
+The stream of a unit leaves on the ``index_`` port as one header beat, then two
+sub-streams in tagged beats: the final indices in scan order and the escape
+levels in scan order. The order between the two sub-streams is free, each
+sub-stream's own order is fixed. A unit with more than 256 escapes is flagged
+unsuitable and sends its header, its whole index map and the levels of its
+first 256 escapes in scan order. A unit needs at most 1 + 103 + 128 = 232 beats.
+
+Escape levels wait in a queue of escape beats ahead of the port. The queue must
+hold the backlog of a unit whose 256 escapes all lie in rows 0 to 7: those 64
+words make 128 escape beats and 26 index beats in 64 cycles, 90 beats more than
+the port moves, so the queue holds at least 96 escape beats.
+
+Rate and distortion summary
+---------------------------
+
+Each unit sends three beats on ``summary_``: its identity with the escape count
+and the unsuitable flag, the rate estimate, and the distortion. The rate
+estimate is ``RUN_START_BITS x runs + ESCAPE_BITS x escapes sent`` and the
+distortion is the lanes' sum plus the refinement's estimates, each saturated to
+30 bits.
+
+Reconstruction output
+---------------------
+
+When all four units of a CTU are written into a reconstructed-CTU set, the
+reconstruction output streams that CTU to the loop filter in the format and
+order of the pixel input, and then frees the set for the CTU after the next.
+
+Input framing
+-------------
+
+Each CTU's pixel beats carry a first-beat flag and a 7-bit CTU number, and each
+unit's descriptor carries a descriptor flag, its CTU number and unit number
+(see :doc:`interface`). After a core reset the block finds its place again:
+
+#. Pixel beats are dropped up to a beat with the first-beat flag, and palette
+   beats up to a descriptor of unit 0.
+#. When both ports hold such a beat, their CTU numbers are compared modulo 128.
+   If the palette's number is 1 to 63 ahead, the pixel CTU is dropped to its
+   ``pixel_last`` and the pixel side looks for the next first beat. If it is
+   behind, the palette unit is dropped and the palette side looks for the next
+   descriptor of unit 0.
+#. Equal numbers lock the two streams. From then on ``pixel_last`` and
+   ``palette_last`` frame them, and no beat is dropped.
+
+A clean start is the same case, so the first CTU after power-up is not lost.
+
+Throughput
+----------
+
+Loading a CTU takes 1024 beats. Searching its four units takes 4 x 256 cycles at
+four lanes plus the switch between units, and the refinement and the packer
+take 256 cycles a unit plus their pipelines. The switch and the drain have 24
+cycles a unit at four lanes. A unit may start its search when its CTU is loaded,
+its palette is complete, the lanes have issued the previous unit, and its index
+map and escape memory have been read out by the refinement and the packer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+     - Drives
+   * - core
+     - ``core_clk``
+     - 0.952 ns
+     - func
+     - the datapath, the SRAMs and the core register bank
+   * - control
+     - ``ctrl_clk``
+     - 10 ns, asynchronous to core
+     - func
+     - the register port's request side
+   * - shift
+     - ``scan_clk``
+     - 5 ns
+     - shift
+     - every flop, through the clock control
+
+The clock control wrapper (``clock_control``) selects the clocks with
+``test_mode``. It drives two core roots, ``core_clock_rise`` and
+``core_clock_fall``, through the same cell type. With ``test_mode`` low both
+carry ``core_clk``. With it high the rise root carries ``scan_clk`` and the
+fall root the inverted ``scan_clk``. The control root is selected the same way
+and belongs to the rise group. Even lanes, the loader and the register port
+hang on the rise root, and odd lanes, the refinement, the packer and the
+reconstruction output on the fall root.
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``
+(both high). In shift every clock gate of a register is open through its test
+enable on ``scan_en``, and every SRAM is disabled with its clock stopped.
+
+Resets
+------
+
+``core_rst_n`` and ``ctrl_rst_n`` are active low and asynchronous at the pins.
+Each passes a two-flop synchronizer of its own domain and is then applied
+synchronously, because ASAP7's scan flops have no asynchronous reset.
+
+A core reset clears every unit of the core domain: the CTU sets and units in
+flight are dropped, the streams start again with framing (see Input framing),
+and the register bank returns to its reset values. While it is applied, every
+ready and valid output of the core ports is low. It does not reset the control
+side of the register port. An access in progress completes after the reset ends
+and is performed on the reset register values.
+
+A control reset clears the control side of the register port only. ``reg_ack``
+is low while it is applied. An access that it interrupts is performed at most
+once, and the master repeats it.
+
+Each reset must be held low for at least 4 cycles of its own clock. A reset is
+seen by its domain 2 or 3 cycles after the pin falls, and a transfer in those
+cycles may be lost. After the pin rises, the domain leaves reset within 3
+cycles, and the first transfer can happen in the next cycle.
+
+Scan
+----
+
+Every register is a scan flop. There are 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``). Chains 0 to 7 hold the rise group and chains 8 to 15 the
+fall group, all within two flops of each other. Synchronizer stages are
+stitched consecutively and no chain ends on a first stage. ASAP7's scan flop has
+only an inverted output, so each chain inverts at every such stage. Until the
+chains are stitched, ``scan_out`` is driven low and ``scan_in`` is unread.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 62 % utilization of the core by cells, taps
+and macros at the floorplan. The macros are 25,983 um2 (18 of 16.72 x 84 um and
+2 of 8.36 x 42 um). The macros stand in a U: the original-CTU banks of lane 0
+in a west column of two, seven mirrored back-to-back pairs along the north edge
+(original banks 1, 2 and 3, the escape memories, reconstructed banks 0, 1 and
+2), and reconstructed bank 3 in an east column. Their pins face eight vertical
+channels that open south onto the logic band. The index maps stand in the logic
+band below the escape memories. The U needs a core at least 170 um tall and
+channels of at least 7 um. The floorplan's derivation from the synthesized area
+is in the flow's records.
+
+The south edge carries the five streams west to east in the order pixel,
+palette, index, reconstruction, summary, in the pin order of the committed
+pin-order file. Control, register-port and scan pins are on the north edge.
+Signals route on M1 to M7, and M8 and M9 carry power only. Supply enters from a
+bump array over the block: VDD bumps on a 50 um pitch, VSS bumps on the same
+pitch offset by 25 um in x and y.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - core period
+     - 952 ps
+     - 1.05 GHz
+   * - setup and hold uncertainty
+     - 30 ps and 8 ps
+     - requirement
+   * - on-chip variation
+     - 5 % early and late
+     - requirement
+   * - SRAM clock to output
+     - 240 ps
+     - 218 ps typical view plus 10 % for a typical-only view
+   * - SRAM setup and hold
+     - 55 ps
+     - 50 ps plus 10 %
+   * - input budget
+     - 380 ps pixel, 430 ps palette
+     - requirement
+   * - output budget
+     - 475 ps index, 430 ps reconstruction, 380 ps summary
+     - requirement
+   * - register port
+     - 4 ns in and out
+     - requirement
+   * - static IR drop
+     - 2.4 % per rail at each workload's power
+     - 3 % at 1.25 times that power, since static drop is linear in current
+   * - SLVT cells
+     - at most 32 %
+     - requirement
+   * - skew
+     - 60 ps over the core domain in func and within each shift group
+     - requirement
+   * - hold buffers
+     - under 7 % of cell area
+     - requirement
+
+For IR analysis an active 256x128 macro counts 3.0 mW, a 256x32 1.5 mW and an
+idle macro 0.1 mW.
