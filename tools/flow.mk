@@ -1,0 +1,11 @@
+# synthesis and layout programs; the Makefile names only these variables
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,OUT,TOP,FILES,SDC)
+synthesize = TOP=$(2) RTL_FILES="$(abspath $(3))" SDC=$(abspath $(4)) OUT=$(1) THREADS=$(NUM_CORES) \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+
+# $(call layout,SCRIPT,LOG)
+layout = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(2) $(1) > /dev/null
