@@ -46,8 +46,10 @@ Plan review
      - Costing every candidate meant 128 distances a cycle, and the above
        indices at a row turn came a cycle late (287 cycles a unit).
      - medium
-     - Distortion estimated from the distance between entries; every candidate
-       is one of the nine indices known to the word.
+     - Distortion estimated from the distance between entries. A candidate is
+       the own index of a left or above neighbour that kept it, so each
+       position needs two distances known in advance, and only one-bit kept
+       flags chain through the word.
      - ``test=natural`` (copy-left runs, copy-above across row turns); the
        refinement's placed slow-corner timing
    * - R5

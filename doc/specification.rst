@@ -215,31 +215,39 @@ unit ``k``. It starts a unit once lane 0 to ``LANES - 1`` have written their
 last words of it, reads one index word a cycle in scan order (words 0 to 7 of
 even rows, 7 to 0 of odd rows) and decides four positions a cycle.
 
-For each position in scan order, with own index ``i``, the final index ``f`` is
-found as follows:
+For each position in scan order, with own index ``i`` (the index that the
+lanes wrote into the index map), the final index ``f`` is found as follows. A
+position is kept when its final index equals its own index.
 
 #. An escape keeps index 32.
-#. The left candidate ``L`` is the final index of the previous position in
-   scan order (none for the first position of the unit). The above candidate
-   ``A`` is the final index of the position directly above (none in row 0).
+#. The left candidate ``L`` is the own index of the previous position in scan
+   order, and it exists only when that position is kept (none for the first
+   position of the unit). The above candidate ``A`` is the own index of the
+   position directly above, and it exists only when that position is kept
+   (none in row 0).
 #. A candidate is acceptable when it exists, is not 32, differs from ``i`` and
    ``De = D(entry i, entry candidate)`` is below the candidate's limit
    (``limit_left`` for ``L``, ``limit_above`` for ``A``).
 #. With both acceptable, the one of smaller ``De`` wins, and ``L`` on a tie.
    With one acceptable, it wins. With none, ``f = i``.
 
-The entry distance uses the unit's weights, so it bounds the distortion that
-the rewrite can add. The refinement adds ``De`` of every rewritten position to
-the unit's distortion, and counts the runs: every position whose final index
+A candidate is always the final index of its neighbour, so every copy extends a
+run. The entry distance uses the unit's weights, so it bounds the distortion
+that the rewrite can add. The refinement adds ``De`` of every rewritten position
+to the unit's distortion, and counts the runs: every position whose final index
 differs from that of the previous position in scan order starts a run, the first
 position of the unit included. The refinement never reads pixel values or the
 escape memory.
 
-Within a cycle the four positions form a serial chain through their left
-candidates, but every candidate is one of the own indices of the word, the
-final indices above it (from a line buffer, or from the previous word at a row
-turn) or the previous word's last final index, so the chain is a select among
-comparisons made in advance.
+Each position needs two entry distances between own indices, eight a cycle,
+which are known before the word is decided. Only the kept flags chain through
+the four positions of a cycle and on to the next word, one gate or two a
+position. The candidates of a word come from the word itself, from the previous
+word in scan order, and from a line buffer of the previous row's own indices and
+kept flags. At a row turn the row above is the previous word. Taking the
+candidates from arbitrary final indices would chain the indices themselves
+through the row, which cost 52 distance units and missed the period by 350 ps
+(see the run records).
 
 Output packer
 -------------
