@@ -15,63 +15,68 @@ module escape_beat_queue
 );
 
   // Entries alternate between two banks, so the two beats of one push always
-  // land in different banks and every entry has a single write source.
+  // land in different banks. Each bank has its own pointers, and an entry
+  // loads through its clock gate on a single decode of its bank's pointer.
+  localparam int BANK_DEPTH = DEPTH / 2;
 
-  logic [6:0] write_pointer;
-  logic [6:0] read_pointer;
-  logic [6:0] write_second;
+  logic write_bank;
+  logic read_bank;
+  logic [1:0][5:0] write_pointer;
+  logic [1:0][5:0] read_pointer;
+  logic [1:0] bank_write;
   logic [1:0][59:0] bank_beat;
-  logic [DEPTH-1:0] load;
-  logic [DEPTH-1:0] entry_clock;
-  logic [DEPTH-1:0][59:0] entry;
-
-  assign write_second = (write_pointer == 7'(DEPTH - 1)) ? 7'd0 : write_pointer + 7'd1;
+  logic [1:0][BANK_DEPTH-1:0][59:0] entry;
 
   always_comb begin
-    if (write_pointer[0]) begin
-      bank_beat[1] = push_beat[0];
-      bank_beat[0] = push_beat[1];
-    end else begin
-      bank_beat[0] = push_beat[0];
-      bank_beat[1] = push_beat[1];
-    end
-    for (int e = 0; e < DEPTH; e++) begin
-      load[e] = (push_count != 2'd0 && write_pointer == 7'(e)) || (push_count == 2'd2 && write_second == 7'(e));
+    bank_write[write_bank] = push_count != 2'd0;
+    bank_write[!write_bank] = push_count == 2'd2;
+    bank_beat[write_bank] = push_beat[0];
+    bank_beat[!write_bank] = push_beat[1];
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_entry
+      logic entry_clock;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (bank_write[b] && write_pointer[b] == 6'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      logic [59:0] value;
+
+      always_ff @(posedge entry_clock) begin
+        value <= bank_beat[b];
+      end
+
+      assign entry[b][e] = value;
     end
   end
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock[e])
-    );
-
-    logic [59:0] value;
-
-    always_ff @(posedge entry_clock[e]) begin
-      value <= bank_beat[e % 2];
-    end
-
-    assign entry[e] = value;
-  end
-
-  assign head_beat = entry[read_pointer];
+  assign head_beat = entry[read_bank][read_pointer[read_bank]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      write_bank <= 1'b0;
+      read_bank <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       used <= '0;
     end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (bank_write[b]) begin
+          write_pointer[b] <= (write_pointer[b] == 6'(BANK_DEPTH - 1)) ? 6'd0 : write_pointer[b] + 6'd1;
+        end
+      end
       if (push_count == 2'd1) begin
-        write_pointer <= write_second;
-      end else if (push_count == 2'd2) begin
-        write_pointer <= (write_second == 7'(DEPTH - 1)) ? 7'd0 : write_second + 7'd1;
+        write_bank <= !write_bank;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 7'(DEPTH - 1)) ? 7'd0 : read_pointer + 7'd1;
+        read_pointer[read_bank] <= (read_pointer[read_bank] == 6'(BANK_DEPTH - 1)) ? 6'd0
+                                   : read_pointer[read_bank] + 6'd1;
+        read_bank <= !read_bank;
       end
       used <= used + 7'(push_count) - 7'(pop);
     end

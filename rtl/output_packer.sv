@@ -425,7 +425,8 @@ module output_packer
     if (unit_start) begin
       header <= {escapes_sent, escape_count > 11'(MAX_SENT_ESCAPES), escape_count, params.qp_eff, params.size, params.unit,
                  params.ctu};
-      header_escape_beats <= 8'((10'(escapes_sent) + 10'd1) >> 1);
+      header_escape_beats <= (escape_count > 11'(MAX_SENT_ESCAPES)) ? 8'(MAX_SENT_ESCAPES / 2)
+                                                                     : 8'((10'(escape_count[8:0]) + 10'd1) >> 1);
     end
   end
 
@@ -548,12 +549,14 @@ module output_packer
   logic [31:0] summary_next;
 
   always_ff @(posedge clk) begin
-    if (summary_step == 2'd2 || summary_load) begin
-      case (summary_sent + 2'(summary_load))
-        2'd0: summary_next <= {2'd0, summary_identity};
-        2'd1: summary_next <= {2'd1, 10'd0, rate_sum};
-        default: summary_next <= {2'd2, distortion_over ? 30'h3fffffff : {distortion_high[13:0], distortion_low[15:0]}};
-      endcase
+    if (summary_load) begin
+      if (summary_sent == 2'd0) begin
+        summary_next <= {2'd1, 10'd0, rate_sum};
+      end else begin
+        summary_next <= {2'd2, distortion_over ? 30'h3fffffff : {distortion_high[13:0], distortion_low[15:0]}};
+      end
+    end else if (summary_step == 2'd2) begin
+      summary_next <= {2'd0, summary_identity};
     end
   end
 

@@ -47,6 +47,10 @@ module run_refinement
     return {value[0], value[1], value[2], value[3]};
   endfunction
 
+  function automatic logic [3:0] reverse_flags(input logic [3:0] value);
+    return {value[0], value[1], value[2], value[3]};
+  endfunction
+
   logic go;
   logic active;
 
@@ -193,9 +197,13 @@ module run_refinement
       .gated_clk   (line_clock[w])
     );
 
+    weighted_t [3:0] value;
+
     always_ff @(posedge line_clock[w]) begin
-      line_entry[w] <= own_lookup;
+      value <= own_lookup;
     end
+
+    assign line_entry[w] = value;
   end
 
   always_comb begin
@@ -295,6 +303,11 @@ module run_refinement
   indices_t decided;
   logic [3:0][15:0] decided_rewrite;
   logic [3:0] run_start;
+  logic [3:0] decided_kept;
+  logic [3:0] above_kept;
+  logic kept_left;
+  logic [3:0] decide_kept;
+  logic [7:0][3:0] kept_line;
 
   logic decide_valid;
   logic [7:0] decide_address;
@@ -303,23 +316,32 @@ module run_refinement
   logic [2:0] decide_runs;
   logic decide_escape;
 
+  // a candidate counts only where its neighbour kept its own index, so only
+  // the kept flags chain through the word
   always_comb begin
+    above_kept = distance_address[3] ? reverse_flags(kept_line[distance_address[2:0]])
+                                     : kept_line[distance_address[2:0]];
+    kept_left = decide_kept[3];
     for (int k = 0; k < 4; k++) begin
       logic take_left;
       logic take_above;
-      take_left = distance_left_open[k] && 17'(distance_to_left[k]) < params.limit_left;
-      take_above = distance_above_open[k] && 17'(distance_to_above[k]) < params.limit_above;
+      take_left = distance_left_open[k] && kept_left && 17'(distance_to_left[k]) < params.limit_left;
+      take_above = distance_above_open[k] && above_kept[k] && 17'(distance_to_above[k]) < params.limit_above;
       decided[k] = distance_own[k];
       decided_rewrite[k] = '0;
+      decided_kept[k] = 1'b1;
       if (!distance_escape[k]) begin
         if (take_left && (!take_above || distance_to_left[k] <= distance_to_above[k])) begin
           decided[k] = distance_left[k];
           decided_rewrite[k] = distance_to_left[k];
+          decided_kept[k] = 1'b0;
         end else if (take_above) begin
           decided[k] = distance_above[k];
           decided_rewrite[k] = distance_to_above[k];
+          decided_kept[k] = 1'b0;
         end
       end
+      kept_left = decided_kept[k];
     end
     run_start[0] = distance_address == 8'd0 || decided[0] != decide_final[3];
     for (int k = 1; k < 4; k++) begin
@@ -339,6 +361,8 @@ module run_refinement
     if (go && distance_valid) begin
       decide_address <= distance_address;
       decide_final <= decided;
+      decide_kept <= decided_kept;
+      kept_line[distance_address[2:0]] <= distance_address[3] ? reverse_flags(decided_kept) : decided_kept;
       decide_rewrite <= decided_rewrite;
       decide_runs <= 3'(run_start[0]) + 3'(run_start[1]) + 3'(run_start[2]) + 3'(run_start[3]);
       decide_escape <= escape_bitmap[distance_address];
