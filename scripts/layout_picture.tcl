@@ -8,8 +8,9 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.5 $::env(PNG)
+# cells and macros, with the signal layers up to M4 when routed; the grid above would hide them
+set options {}
+foreach control {Layers/M1 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Layers/V1 Layers/V4 Layers/V5 Layers/V6 Layers/V7 Layers/V8 Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control false]
+}
+save_image {*}$options -resolution 0.25 $::env(PNG)
