@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_DIR := $(CURDIR)/flow
 SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
 # the real RTL once design.json lists it, else a stand-in in the build folder
 ifneq ($(wildcard design.json),)
@@ -22,7 +23,8 @@ REPORTS := $(abspath $(BUILD)/reports)
 LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
-.PHONY: all synth floorplan place check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place scan cts global-route route gds check-chains skew early signoff-timing \
+	check-floorplan picture clean FORCE
 all: place
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -61,9 +63,85 @@ $(RESULTS)/place.odb: $(RESULTS)/place.sha256
 	SDC=$(abspath $(SDC)) $(call layout,flow/place.tcl,$(LOGS)/place.log)
 	@cat $(REPORTS)/place_summary.rpt
 
+SCAN_INPUTS := $(RESULTS)/place.odb $(SDC) $(RTL_FILES) flow/config.mk flow/libraries.tcl flow/parasitics.tcl flow/scan.tcl
+$(RESULTS)/scan.sha256: FORCE $(RESULTS)/place.odb
+	$(call input_hash,$(SCAN_INPUTS),)
+
+$(RESULTS)/scan.odb: $(RESULTS)/scan.sha256
+	SDC=$(abspath $(SDC)) RTL_FILES="$(abspath $(RTL_FILES))" $(call layout,flow/scan.tcl,$(LOGS)/scan.log)
+	@grep -h "^scan:" $(LOGS)/scan.log
+
+# later stages time both modes at SS and FF
+MODES_ENV = SDC=$(abspath $(SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC))
+STAGE_INPUTS = $(SDC) $(SHIFT_SDC) flow/config.mk flow/corners.tcl flow/parasitics.tcl
+
+# $(call clock_report,DEF,SPEF,NAME): latency and skew in each mode and corner
+define clock_report
+	@for mode in func shift; do for corner in $(CORNERS); do \
+		FLOW_HOME=$(FLOW_HOME) DEF=$(1) SPEF=$(2) MODE=$$mode CORNER=$$corner \
+		SDC=$(abspath constraints/$$mode.sdc) REPORT=$(REPORTS)/$(3)_clocks_$${mode}_$$corner.rpt \
+		$(call layout,scripts/clock_skew.tcl,$(LOGS)/$(3)_clocks_$${mode}_$$corner.log) || exit 1; \
+		cat $(REPORTS)/$(3)_clocks_$${mode}_$$corner.rpt; echo; done; done
+endef
+
+CTS_INPUTS := $(RESULTS)/scan.odb $(STAGE_INPUTS) flow/cts.tcl scripts/clock_skew.tcl
+$(RESULTS)/cts.sha256: FORCE $(RESULTS)/scan.odb
+	$(call input_hash,$(CTS_INPUTS),$(CTS_TOOL_ARGS))
+
+$(RESULTS)/cts.odb: $(RESULTS)/cts.sha256
+	$(MODES_ENV) $(call layout,flow/cts.tcl,$(LOGS)/cts.log)
+	@grep -h "^cts:" $(LOGS)/cts.log
+	@cat $(REPORTS)/cts_sram_clocks.rpt $(REPORTS)/cts_summary.rpt
+	$(call clock_report,$(RESULTS)/cts.def,,cts)
+
+GLOBAL_ROUTE_INPUTS := $(RESULTS)/cts.odb $(STAGE_INPUTS) flow/global_route.tcl
+$(RESULTS)/global_route.sha256: FORCE $(RESULTS)/cts.odb
+	$(call input_hash,$(GLOBAL_ROUTE_INPUTS),)
+
+$(RESULTS)/global_route.odb: $(RESULTS)/global_route.sha256
+	$(MODES_ENV) $(call layout,flow/global_route.tcl,$(LOGS)/global_route.log)
+	@grep -h "GRT-9010" $(LOGS)/global_route.log | tail -1
+	@cat $(REPORTS)/global_route_summary.rpt
+
+ROUTE_INPUTS := $(RESULTS)/global_route.odb $(STAGE_INPUTS) flow/route.tcl
+$(RESULTS)/route.sha256: FORCE $(RESULTS)/global_route.odb
+	$(call input_hash,$(ROUTE_INPUTS),)
+
+$(RESULTS)/route.odb: $(RESULTS)/route.sha256
+	$(MODES_ENV) $(call layout,flow/route.tcl,$(LOGS)/route.log)
+	@grep -h "DRT-0199\|violations" $(LOGS)/route.log | tail -3
+	@cat $(REPORTS)/route_summary.rpt
+
+$(RESULTS)/final.gds: $(RESULTS)/route.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(RESULTS)/final.def $@ > $(LOGS)/gds.log 2>&1 || { cat $(LOGS)/gds.log; exit 1; }
+	@tail -2 $(LOGS)/gds.log
+
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
 place: $(RESULTS)/place.odb
+scan: $(RESULTS)/scan.odb
+cts: $(RESULTS)/cts.odb
+global-route: $(RESULTS)/global_route.odb
+route: $(RESULTS)/route.odb
+gds: $(RESULTS)/final.gds
+
+# chain rules on the scan netlist, and on a bad case that must fail
+check-chains: $(RESULTS)/scan.odb
+	python3 scripts/check_chains.py $(RESULTS)/scan_chains.txt $(RESULTS)/scan.v
+	@for case in tests/cases/chains_*.txt; do \
+		if python3 scripts/check_chains.py $$case > $(LOGS)/$$(basename $$case).log 2>&1; then \
+			echo "$$case passed but must fail"; exit 1; \
+		else echo "$$case fails as it should: $$(grep FAIL $(LOGS)/$$(basename $$case).log | head -1)"; fi; \
+	done
+
+skew: $(RESULTS)/route.odb
+	$(call clock_report,$(RESULTS)/final.def,$(RESULTS)/final.spef,route)
+
+early: $(RESULTS)/place.odb
+	signoff run signoff/platypus_pal.toml --early $(RESULTS)/place.def --out $(BUILD)/signoff-early
+
+signoff-timing: $(RESULTS)/final.gds
+	signoff run signoff/platypus_pal.toml --only slack,electrical --out $(BUILD)/signoff-timing
 
 # floorplan check on the placed layout, and on a bad case that must fail
 check-floorplan: $(RESULTS)/place.odb
