@@ -24,8 +24,8 @@ LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
 .PHONY: all synth floorplan place scan cts global-route route gds check-chains skew early signoff-timing \
-	check-floorplan picture clean FORCE
-all: place
+	check-floorplan picture clean FORCE function ci signoff check-route
+all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
 # the hash file is rewritten only when it differs, so make sees its old time otherwise
@@ -134,6 +134,14 @@ check-chains: $(RESULTS)/scan.odb
 		else echo "$$case fails as it should: $$(grep FAIL $(LOGS)/$$(basename $$case).log | head -1)"; fi; \
 	done
 
+# routed slack and router markers against the pending list, and a bad case that must fail
+check-route: $(RESULTS)/route.odb
+	python3 scripts/check_route.py $(REPORTS)/route_summary.rpt $(REPORTS)/route_drc.rpt signoff/pending
+	@if python3 scripts/check_route.py tests/cases/route_summary_hold_miss.rpt tests/cases/route_drc_clean.rpt \
+		tests/cases/route_pending_empty.txt > $(LOGS)/route_case.log 2>&1; then \
+		echo "tests/cases/route_summary_hold_miss.rpt passed but must fail"; exit 1; \
+	else echo "tests/cases/route_summary_hold_miss.rpt fails as it should: $$(grep FAIL $(LOGS)/route_case.log | head -1)"; fi
+
 skew: $(RESULTS)/route.odb
 	$(call clock_report,$(RESULTS)/final.def,$(RESULTS)/final.spef,route)
 
@@ -156,6 +164,18 @@ picture: $(RESULTS)/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/place.def PNG=$(REPORTS)/place.png \
 		openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 	@echo "picture in $(REPORTS)/place.png"
+
+# the testbench, its mutants and the lock, from the sources alone
+function:
+	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+# continuous integration: function, the flow through detailed routing and its checks
+ci: function check-floorplan early check-chains check-route
+
+# every check of the sign-off command, for each workload
+signoff: $(RESULTS)/final.gds check-floorplan check-chains check-route
+	signoff run signoff/platypus_pal.toml -D workload=func --out $(BUILD)/signoff-func
+	signoff run signoff/platypus_pal.toml -D workload=shift --out $(BUILD)/signoff-shift
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS) $(REPORTS) $(LOGS)

@@ -74,7 +74,10 @@ initialize_floorplan -site $::env(PLACE_SITE) -die_area "0 0 $width $height" -co
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # channels
-set channel [snap_down [expr {($width - 16 * $wide_width) / 8.0}] $site_width]
+# Back-to-back macros keep a small gap: snapped edges 0.02 um apart broke
+# metal spacing between their obstructions.
+set pair_gap [snap 0.3 $site_width]
+set channel [snap_down [expr {($width - 16 * $wide_width - 7 * $pair_gap) / 8.0}] $site_width]
 puts [format "floorplan: core %.3f x %.3f um, channels %.3f um, cells %.1f um2, macros %.1f um2" \
   $width $height $channel $cell_area $macro_area]
 
@@ -98,7 +101,7 @@ foreach pair {
   lassign $pair west east
   if {$west eq "u_escape_0"} { set escape_x $x }
   place_wide $west $x $top R0
-  set x [snap [expr {$x + $wide_width}] $site_width]
+  set x [snap [expr {$x + $wide_width + $pair_gap}] $site_width]
   place_wide $east $x $top MY
   set x [snap [expr {$x + $wide_width + $channel}] $site_width]
 }
@@ -110,7 +113,7 @@ place_wide u_recon_s1_b3 $east_x [snap_down [expr {$top - $wide_height}] $row_he
 set index_y [snap_down [expr {$top - $channel - $narrow_height}] $row_height]
 set index_x [snap [expr {$escape_x + $wide_width - $narrow_width}] $site_width]
 place_wide u_index_0 $index_x $index_y R0
-place_wide u_index_1 [snap [expr {$index_x + $narrow_width}] $site_width] $index_y MY
+place_wide u_index_1 [snap [expr {$index_x + $narrow_width + $pair_gap}] $site_width] $index_y MY
 
 # channels between the north row's macros, west to east
 set spans {}
