@@ -77,6 +77,7 @@
       "+test=core_reset +seed=2",
       "+test=ctrl_reset +seed=1",
       "+test=registers +seed=1",
+      "+test=limits +seed=1",
       "+test=shift_random +seed=1"
     ]
   },

@@ -51,6 +51,15 @@ package pal_model_check_pkg;
     expect_equal("limit no bits", copy_limit(256, 0), 0);
     expect_equal("limit no lambda", copy_limit(0, 4), 131071);
     expect_equal("limit lambda 3", copy_limit(3, 1), 86);
+    expect_equal("limit lambda 3 bits 7", copy_limit(3, 7), 598);
+    expect_equal("limit lambda 3 bits 200", copy_limit(3, 200), 17067);
+    expect_equal("limit lambda 77", copy_limit(77, 7), 24);
+    expect_equal("limit lambda 77 bits 200", copy_limit(77, 200), 665);
+    expect_equal("limit lambda 1000", copy_limit(1000, 200), 52);
+    expect_equal("limit lambda 1000 bits 1", copy_limit(1000, 1), 1);
+    expect_equal("limit lambda ffff", copy_limit(65535, 200), 1);
+    expect_equal("limit lambda 1", copy_limit(1, 255), 65280);
+    expect_equal("entry apart", apart(pack_pixel(5, 5, 5), 17066, 12'h1F2), pack_pixel(1005, 1005, 71));
 
     expect_equal("scan even", scan_column(2, 5), 5);
     expect_equal("scan odd", scan_column(3, 5), 26);

@@ -290,15 +290,98 @@ package pal_stimulus_pkg;
     return s;
   endfunction
 
-  // escapes confined to rows 0 to 7, plus extra ones elsewhere
-  function automatic void clustered_unit(pal_random rng, pal_ctu_stimulus s, int u, int extra);
+  // escapes confined to rows first to first + 7, plus extra ones elsewhere
+  function automatic void band_unit(pal_random rng, pal_ctu_stimulus s, int u, int first, int extra);
     s.size_field[u] = 8;
     s.qp_field[u] = 22;
     for (int j = 0; j < 8; j++) s.entry[u][j] = rng.color(0, 300);
     for (int r = 0; r < 32; r++)
       for (int c = 0; c < 32; c++)
-        s.put(u, r, c, r < 8 ? rng.color(800, 1023) : s.entry[u][(r / 3 + c / 5) % 8]);
-    for (int k = 0; k < extra; k++) s.put(u, rng.range(8, 31), rng.below(32), rng.color(800, 1023));
+        s.put(u, r, c, r >= first && r < first + 8 ? rng.color(800, 1023) : s.entry[u][(r / 3 + c / 5) % 8]);
+    for (int k = 0; k < extra; k++) begin
+      int r;
+      r = rng.range(0, 23);
+      if (r >= first) r += 8;
+      s.put(u, r, rng.below(32), rng.color(800, 1023));
+    end
+  endfunction
+
+  function automatic void clustered_unit(pal_random rng, pal_ctu_stimulus s, int u, int extra);
+    band_unit(rng, s, u, 0, extra);
+  endfunction
+
+  // an entry the given weighted distance from base, largest weight first
+  function automatic logic [29:0] apart(logic [29:0] base, int amount, logic [11:0] weights);
+    int order [3];
+    int step [3];
+    order = '{0, 1, 2};
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2 - i; j++)
+        if (weights[4*order[j] +: 4] < weights[4*order[j+1] +: 4]) begin
+          int t;
+          t = order[j];
+          order[j] = order[j+1];
+          order[j+1] = t;
+        end
+    step = '{0, 0, 0};
+    foreach (order[i]) begin
+      int w;
+      w = int'(weights[4*order[i] +: 4]);
+      if (w > 0) begin
+        step[order[i]] = amount / w > 1000 ? 1000 : amount / w;
+        amount -= w * step[order[i]];
+      end
+    end
+    return pack_pixel(component(base, 0) + step[0], component(base, 1) + step[1], component(base, 2) + step[2]);
+  endfunction
+
+  function automatic int farthest(logic [11:0] weights);
+    return 1000 * (int'(weights[3:0]) + int'(weights[7:4]) + int'(weights[11:8]));
+  endfunction
+
+  // entries just inside and just outside both copy limits of a base colour,
+  // in a mosaic of runs and single positions that meets them from the left and from above
+  function automatic void limit_unit(pal_random rng, pal_ctu_stimulus s, int u, int qp, logic [11:0] weights,
+                                     int limit_left, int limit_above);
+    int amounts [$];
+    int limits [2];
+    int n, reach;
+    logic [29:0] base;
+    reach = farthest(weights);
+    limits = '{limit_left, limit_above};
+    foreach (limits[i])
+      for (int d = limits[i] - 1; d <= limits[i] + 1; d++)
+        if (d >= 1 && d <= reach) amounts.push_back(d);
+    amounts.push_back(1);
+    while (amounts.size() < 9) amounts.push_back(rng.range(1, reach < 3000 ? reach : 3000));
+    amounts = amounts.unique();
+
+    base = rng.color(0, 20);
+    n = amounts.size() + 1;
+    s.size_field[u] = n;
+    s.qp_field[u] = qp;
+    s.entry[u][0] = base;
+    foreach (amounts[i]) s.entry[u][i + 1] = apart(base, amounts[i], weights);
+
+    for (int r = 0; r < 32; r++) begin
+      int style;
+      style = r == 0 ? 0 : rng.below(3);
+      if (style == 0) begin
+        for (int c = 0; c < 32; c++) s.put(u, r, c, rng.chance(25) ? s.entry[u][rng.range(1, n - 1)] : base);
+      end else if (style == 1) begin
+        int c;
+        c = 0;
+        while (c < 32) begin
+          int width;
+          logic [29:0] value;
+          width = rng.range(2, 6);
+          value = rng.chance(40) ? base : s.entry[u][rng.range(1, n - 1)];
+          for (int w = 0; w < width && c < 32; w++, c++) s.put(u, r, c, value);
+        end
+      end else begin
+        for (int c = 0; c < 32; c++) s.put(u, r, c, rng.chance(30) ? s.entry[u][rng.below(n)] : s.get(u, r - 1, c));
+      end
+    end
   endfunction
 
 endpackage

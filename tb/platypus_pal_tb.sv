@@ -104,7 +104,7 @@ module platypus_pal_tb;
   int interval_limit = 280;
   longint core_cycle = 0;
   pal_model model;
-  pal_random content_rng, pixel_rng, palette_rng, index_rng, recon_rng, summary_rng;
+  pal_random content_rng, pixel_rng, palette_rng, index_rng, recon_rng, summary_rng, linger_rng;
 
   function automatic string now();
     return $sformatf("%0.3f ns", $realtime);
@@ -159,9 +159,15 @@ module platypus_pal_tb;
   bit reg_busy = 0;
   bit descriptor_waiting = 0;
   int first_descriptors = 0;
+  int descriptor_gap [int];
+  int palette_wait = 0;
 
   function automatic bit first_descriptor(logic [63:0] data);
     return data[63] && data[8:7] == 2'd0;
+  endfunction
+
+  function automatic int unit_key(logic [63:0] data);
+    return int'({data[6:0], data[8:7]});
   endfunction
 
   // a unit 0 descriptor never meets a register transfer, so a commit lands on a known unit
@@ -172,13 +178,18 @@ module platypus_pal_tb;
         descriptor_waiting = 0;
         first_descriptors++;
       end
-      if (palette_data[63] && int'({palette_data[6:0], palette_data[8:7]}) == stop_after) begin
+      if (palette_data[63] && unit_key(palette_data) == stop_after) begin
         palette_hold = 1;
         stop_after = -1;
       end
     end
+    if (palette_queue.size() > 0 && palette_queue[0].data[63] && descriptor_gap.exists(unit_key(palette_queue[0].data))) begin
+      palette_wait = descriptor_gap[unit_key(palette_queue[0].data)];
+      descriptor_gap.delete(unit_key(palette_queue[0].data));
+    end
+    if (palette_wait > 0) palette_wait--;
     if (!palette_valid || palette_ready) begin
-      if (palette_queue.size() > 0 && !palette_hold && !palette_rng.chance(palette_gap) &&
+      if (palette_queue.size() > 0 && !palette_hold && palette_wait == 0 && !palette_rng.chance(palette_gap) &&
           !(first_descriptor(palette_queue[0].data) && reg_busy)) begin
         palette_input_t beat;
         beat = palette_queue.pop_front();
@@ -446,6 +457,7 @@ module platypus_pal_tb;
   bit reg_uncertain [256];
   int reg_retries = 0;
   int reg_accesses = 0;
+  int reg_linger = 0;
 
   // a control reset during the transfer makes the master drop the request and repeat it
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
@@ -485,6 +497,7 @@ module platypus_pal_tb;
         break;
       end
       rdata = reg_rdata;
+      if (reg_linger > 0) repeat (linger_rng.below(reg_linger + 1)) @(posedge ctrl_clk);
       reg_req <= 1'b0;
       cycles = 0;
       do begin
@@ -731,6 +744,7 @@ module platypus_pal_tb;
   endtask
 
   task automatic run_core_reset();
+    pal_ctu_stimulus stale;
     int beat, units;
     logic [31:0] got;
     bit overlapped;
@@ -756,7 +770,7 @@ module platypus_pal_tb;
     reg_set(ADDR_LAMBDA, 32'h0000_0100);
     reg_expect(ADDR_LAMBDA);
 
-    // between a descriptor and its entries, palette one CTU behind afterwards
+    // between a descriptor and its entries, palette two CTUs behind afterwards
     wait (units_done_total >= units - 2);
     stop_after = 22 * 4 + content_rng.below(4);
     queue_ctu(random_ctu(content_rng, 22));
@@ -765,7 +779,12 @@ module platypus_pal_tb;
     core_reset_pulse(4);
     trim_queues();
     palette_hold = 0;
-    queue_palettes(random_ctu(content_rng, 30));
+
+    // the second stale unit 0 has no entries, so its descriptor ends the drop
+    queue_palettes(random_ctu(content_rng, 29));
+    stale = random_ctu(content_rng, 30);
+    stale.entry_beats[0] = 0;
+    queue_palettes(stale);
     queue_ctu(random_ctu(content_rng, 31));
     queue_ctu(random_ctu(content_rng, 32));
     units = units_done_total + 8;
@@ -795,7 +814,7 @@ module platypus_pal_tb;
     expect_units("core reset", units);
     $display("framing: %0d pixel CTUs and %0d palette units dropped", model.pixel_ctus_dropped,
              model.palette_units_dropped);
-    if (model.pixel_ctus_dropped < 2 || model.palette_units_dropped < 1)
+    if (model.pixel_ctus_dropped < 2 || model.palette_units_dropped < 2)
       fail("core reset: framing did not drop on both sides");
   endtask
 
@@ -895,6 +914,58 @@ module platypus_pal_tb;
     expect_units("registers", 16);
   endtask
 
+  task automatic run_limits();
+    int lambdas [7] = '{3, 77, 1000, 65535, 3, 0, 1};
+    int left_bits [7] = '{1, 7, 200, 200, 200, 5, 255};
+    int above_bits [7] = '{7, 200, 1, 7, 0, 255, 1};
+    logic [11:0] weights [7] = '{12'h112, 12'h1F2, 12'h1A3, 12'h112, 12'h1F2, 12'hF1F, 12'h131};
+    logic [15:0] thresholds [7] = '{16'h0040, 16'h0100, 16'h0040, 16'h2000, 16'h0080, 16'hFFFF, 16'h0040};
+
+    // late palettes starve the lanes and the refinement between units
+    descriptor_gap[51 * 4 + 1] = 1500;
+    descriptor_gap[53 * 4 + 2] = 700;
+    descriptor_gap[55 * 4 + 3] = 400;
+    descriptor_gap[56 * 4 + 1] = 1200;
+    index_pressure = 20;
+    reg_linger = 3;
+
+    for (int k = 0; k < 7; k++) begin
+      pal_ctu_stimulus s;
+      int limit_left, limit_above;
+      logic [31:0] run_bits;
+      run_bits = {8'(content_rng.range(0, 40)), 8'(content_rng.range(0, 40)), 8'(above_bits[k]), 8'(left_bits[k])};
+      reg_set(ADDR_LAMBDA, 32'(lambdas[k]));
+      reg_set(ADDR_RUN_BITS, run_bits);
+      reg_set(ADDR_WEIGHTS, 32'(weights[k]));
+      reg_set(ADDR_THRESHOLD, 32'(thresholds[k]));
+      reg_set(ADDR_COMMIT, 32'h0000_0001);
+
+      limit_left = copy_limit(lambdas[k], left_bits[k]);
+      limit_above = copy_limit(lambdas[k], above_bits[k]);
+      s = new(50 + k);
+      for (int u = 0; u < 4; u++)
+        limit_unit(content_rng, s, u, content_rng.range(0, 51), weights[k], limit_left, limit_above);
+
+      // descriptor-only palettes, held for framing and on their own
+      if (k == 0) s.entry_beats[0] = 0;
+      if (k == 2) s.entry_beats[2] = 0;
+
+      // escapes in the last rows fill the escape queue as the unit ends
+      if (thresholds[k] < 16'h0200) band_unit(content_rng, s, 3, 24, 0);
+
+      // saturated escape threshold
+      if (k == 5) s.qp_field[1] = 51;
+
+      queue_ctu(s);
+      wait (first_descriptors >= k + 1);
+    end
+    reg_expect(ADDR_RUN_BITS);
+    drain(60000);
+    expect_units("limits", 28);
+    if (model.rewrites_seen == 0 || model.above_rewrites_seen == 0)
+      fail("limits: content reached no copy from the left or from above");
+  endtask
+
   task automatic run_shift();
     realtime start, finish;
     core_edges_at_rise = 0;
@@ -936,6 +1007,7 @@ module platypus_pal_tb;
     index_rng = new(seed + 3);
     recon_rng = new(seed + 4);
     summary_rng = new(seed + 5);
+    linger_rng = new(seed + 6);
     model = new();
     foreach (reg_uncertain[a]) reg_uncertain[a] = 0;
     $display("test %s seed %0d core period %0.3f ns", test, seed, core_period);
@@ -963,6 +1035,7 @@ module platypus_pal_tb;
       "core_reset": run_core_reset();
       "ctrl_reset": run_ctrl_reset();
       "registers": run_registers();
+      "limits": run_limits();
       "shift_random": begin
         check_interval = 1;
         queue_ctu(random_ctu(content_rng, 90));
