@@ -304,6 +304,11 @@ unit's descriptor carries a descriptor flag, its CTU number and unit number
 #. Equal numbers lock the two streams. From then on ``pixel_last`` and
    ``palette_last`` frame them, and no beat is dropped.
 
+A descriptor that the palette port holds while the streams are framed counts as
+accepted when they lock, and one that is dropped counts as never accepted. A
+commit therefore lands at the lock, and a dropped descriptor of unit 0 leaves a
+pending commit pending.
+
 A clean start is the same case, so the first CTU after power-up is not lost.
 
 Throughput
