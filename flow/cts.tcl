@@ -203,6 +203,33 @@ close $handle
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# shift balance
+# In shift the scan clock reaches the rise and control muxes over wires of their own, so the
+# control domain stood 60 ps off the rest of the rise group. The earlier mux input is delayed.
+proc shift_latency {root} {
+  set members [dict get $::flops $root]
+  set step [expr {max(1, [llength $members] / 300)}]
+  set times {}
+  for {set index 0} {$index < [llength $members]} {incr index $step} {
+    set time [arrival [get_pins [[lindex $members $index] getName]/CLK] shift_SS scan_clk]
+    if {$time ne ""} { lappend times $time }
+  }
+  mean $times
+}
+set rise_shift [shift_latency rise]
+set control_shift [shift_latency control]
+set early_root [expr {$rise_shift < $control_shift ? "rise" : "control"}]
+set count [expr {round(abs($rise_shift - $control_shift) / 25.0)}]
+puts [format "cts: shift rise %.1f control %.1f at SS, %d delay buffers on the %s mux's scan input" \
+  $rise_shift $control_shift $count $early_root]
+set scan_pin [get_pins [[dict get $roots $early_root] getName]/B1]
+for {set index 0} {$index < $count} {incr index} {
+  insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets -of_objects $scan_pin] -load_pins [list $scan_pin] \
+    -buffer_name shift_${early_root}_delay -net_name shift_${early_root}_delay
+}
+detailed_placement
+estimate_parasitics -placement
 report_scenes $::env(REPORTS)/cts_before_repair.rpt
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
