@@ -24,7 +24,7 @@ LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
 .PHONY: all synth floorplan place scan cts global-route route gds check-chains skew early signoff-timing \
-	check-floorplan picture clean FORCE function ci signoff check-route
+	check-floorplan picture clean FORCE function ci signoff check-route check-targets
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -142,6 +142,16 @@ check-route: $(RESULTS)/route.odb
 		echo "tests/cases/route_summary_hold_miss.rpt passed but must fail"; exit 1; \
 	else echo "tests/cases/route_summary_hold_miss.rpt fails as it should: $$(grep FAIL $(LOGS)/route_case.log | head -1)"; fi
 
+# SLVT share and hold-buffer area of the routed design, and a bad case that must fail
+TARGET_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+check-targets: $(RESULTS)/route.odb
+	python3 scripts/check_targets.py $(RESULTS)/final.def signoff/pending $(TARGET_LEFS)
+	@if python3 scripts/check_targets.py tests/cases/targets_slvt_heavy.def tests/cases/route_pending_empty.txt \
+		$(TARGET_LEFS) > $(LOGS)/targets_case.log 2>&1; then \
+		echo "tests/cases/targets_slvt_heavy.def passed but must fail"; exit 1; \
+	else echo "tests/cases/targets_slvt_heavy.def fails as it should: $$(grep FAIL $(LOGS)/targets_case.log | head -1)"; fi
+
 skew: $(RESULTS)/route.odb
 	$(call clock_report,$(RESULTS)/final.def,$(RESULTS)/final.spef,route)
 
@@ -170,10 +180,10 @@ function:
 	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
 
 # continuous integration: function, the flow through detailed routing and its checks
-ci: function check-floorplan early check-chains check-route
+ci: function check-floorplan early check-chains check-route check-targets
 
 # every check of the sign-off command, for each workload
-signoff: $(RESULTS)/final.gds check-floorplan check-chains check-route
+signoff: $(RESULTS)/final.gds check-floorplan check-chains check-route check-targets
 	signoff run signoff/platypus_pal.toml -D workload=func --out $(BUILD)/signoff-func
 	signoff run signoff/platypus_pal.toml -D workload=shift --out $(BUILD)/signoff-shift
 

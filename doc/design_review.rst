@@ -81,31 +81,38 @@ Plan review
        flops.
      - medium
      - Groups equal within 8 flops.
-     - open until the chain-balance script runs on the stitched netlist
+     - ``make check-chains`` on the stitched netlist (chains of 1,715 to 1,717
+       flops, groups of 13,724 and 13,731), which fails on the unbalanced case
+       in ``tests/cases``
    * - R10
      - The control tree and the separate roots break 60 ps of skew.
      - medium
      - One latency target for the rise, fall and control trees, with delay
        added to the shorter ones.
-     - open until the skew script runs after the tree and after routing
+     - ``make skew`` after routing: 26.1 ps over the core domain in func at
+       SS. Still open: the rise group reads 71.2 ps in shift at SS (see the
+       run records)
    * - R11
      - The U needs 347.5 um of width against a 350 um core.
      - high
      - Core at least 170 um tall and channels at least 7 um. A 62 % outline
        that cannot hold the U grows to the smallest 2:1 outline that can.
-     - the floorplan check script on the placed design
+     - ``make check-floorplan`` on the placed design (channels of 13.7 to
+       14.0 um, 62.8 % utilization)
    * - R12
      - The sign-off size ceiling is twice the planned size.
      - none
      - None. The ceiling bounds synthesis, and the lane-count rule holds the
        size.
-     - the run table's cell counts for each lane count tried
+     - the run table's cell counts for each lane count tried (187,003 at four
+       lanes, 132,583 at two, in ``runs/lane_count.rst``)
    * - R13
      - SRAM input hold buffers approach the 7 % area limit.
      - medium
      - SRAM clocks scheduled early by a stated offset, input registers at the
        channel mouths.
-     - open until the hold-buffer script runs after routing
+     - ``make check-targets`` after routing: hold buffers 3.25 % of cell
+       area
 
 Second review
 -------------

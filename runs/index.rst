@@ -34,3 +34,23 @@ Runs
      -
      - 132,583
      - 45,344.4
+   * - first full route (``first_route.rst``)
+     - 5d5b8ac
+     - detailed route, GDS
+     - +4.5 (flow, func SS)
+     - 0
+     - +1.2 (flow, shift FF)
+     - 0
+     - 0
+     - 119,683
+     - 46,285
+   * - shift balance of the clock roots (``first_route.rst``)
+     - 5a33db9
+     - detailed route, GDS
+     - +5.1 (flow, func SS)
+     - 0
+     - +5.5 (flow, func FF)
+     - 0
+     - 0
+     - 120,531
+     - 46,258

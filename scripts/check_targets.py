@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+"""usage: check_targets.py DEF PENDING LEF..."""
+import re
+import sys
+
+SLVT_LIMIT_PCT = 32.0
+HOLD_LIMIT_PCT = 7.0
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "FILLERxp5")
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "MACRO":
+                    macro = fields[1]
+                elif fields[0] == "SIZE" and macro:
+                    sizes[macro] = float(fields[1]) * float(fields[3])
+                elif fields[0] == "END" and len(fields) > 1 and fields[1] == macro:
+                    macro = None
+    if not sizes:
+        sys.exit("FAIL no cell sizes read from the LEF files")
+    return sizes
+
+
+def read_components(path):
+    components = []
+    inside = False
+    with open(path) as design:
+        for line in design:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return components
+            elif inside:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                if match:
+                    components.append(match.groups())
+    sys.exit(f"FAIL {path}: no COMPONENTS section")
+
+
+def read_pending(path):
+    with open(path) as pending:
+        return {line.split()[0] for line in pending if line.split() and ":" not in line.split()[0]}
+
+
+# hold buffers are the ones that hold repair names hold*, at any level of the hierarchy
+def is_hold_buffer(name):
+    return re.match(r"hold\d+$", name.split(".")[-1].lstrip("\\")) is not None
+
+
+def main():
+    if len(sys.argv) < 4:
+        sys.exit(__doc__)
+    sizes = read_sizes(sys.argv[3:])
+    pending = read_pending(sys.argv[2])
+
+    cells = 0
+    slvt = 0
+    cell_area = 0.0
+    hold_area = 0.0
+    for name, master in read_components(sys.argv[1]):
+        if master not in sizes:
+            sys.exit(f"FAIL no LEF size for {master}")
+        if master.startswith(PHYSICAL) or master.startswith("fakeram"):
+            continue
+        cells += 1
+        cell_area += sizes[master]
+        if master.endswith("_SL"):
+            slvt += 1
+        if is_hold_buffer(name):
+            hold_area += sizes[master]
+    if cells == 0:
+        sys.exit("FAIL no standard cells found")
+
+    slvt_pct = 100.0 * slvt / cells
+    hold_pct = 100.0 * hold_area / cell_area
+    print(f"cells {cells}, cell area {cell_area:.1f} um2")
+    print(f"slvt_share {slvt_pct:.1f} % of cells (limit {SLVT_LIMIT_PCT:g} %)")
+    print(f"hold_buffer_area {hold_pct:.2f} % of cell area, {hold_area:.1f} um2 (limit under {HOLD_LIMIT_PCT:g} %)")
+
+    failed = False
+    for key, missed in (("slvt_share", slvt_pct > SLVT_LIMIT_PCT), ("hold_buffer_area", hold_pct >= HOLD_LIMIT_PCT)):
+        if missed and key not in pending:
+            print(f"FAIL {key} is missed and not pending")
+            failed = True
+        elif not missed and key in pending:
+            print(f"FAIL {key} is pending but met: remove the row")
+            failed = True
+        elif missed:
+            print(f"pending {key}")
+    if failed:
+        sys.exit(1)
+    print("check_targets: SLVT share and hold-buffer area are as listed")
+
+
+if __name__ == "__main__":
+    main()
