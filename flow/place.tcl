@@ -5,6 +5,14 @@ source $::env(FLOW_DIR)/parasitics.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
 
+# one buffer at every port, so that no port meets logic directly; the test pins are held by
+# case analysis, which buffer_ports skips
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_port_buffer \
+    -net_name ${port}_buffered
+}
+
 # global placement with ideal clocks
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)
 

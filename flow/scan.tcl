@@ -303,7 +303,20 @@ proc remove_dead {net} {
   }
 }
 dict for {chain names} $chains {
-  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  # each scan input reaches its chain through a buffer of its own, placed below the pin
+  set in_term [$block findBTerm scan_in\[$chain\]]
+  set in_net [$in_term getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block scan_in_$chain]
+    $in_term connect $in_net
+  }
+  set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_in_buffer_$chain]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $previous
+  set in_box [[lindex [$in_term getBPins] 0] getBBox]
+  $in_buffer setLocation [$in_box xMin] [expr {round(($centre_y - 1.0) * $dbu)}]
+  $in_buffer setPlacementStatus PLACED
   foreach name $names {
     set inst [dict get $flops $name inst]
     set scan_input [$inst findITerm SI]

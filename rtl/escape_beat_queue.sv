@@ -27,12 +27,11 @@ module escape_beat_queue
   logic [1:0][59:0] bank_beat;
   logic [1:0][BANK_DEPTH-1:0][59:0] entry;
 
-  always_comb begin
-    bank_write[write_bank] = push_count != 2'd0;
-    bank_write[!write_bank] = push_count == 2'd2;
-    bank_beat[write_bank] = push_beat[0];
-    bank_beat[!write_bank] = push_beat[1];
-  end
+  // the first beat of a push goes to the write bank, a second one to the other
+  assign bank_write[0] = write_bank ? push_count == 2'd2 : push_count != 2'd0;
+  assign bank_write[1] = write_bank ? push_count != 2'd0 : push_count == 2'd2;
+  assign bank_beat[0] = write_bank ? push_beat[1] : push_beat[0];
+  assign bank_beat[1] = write_bank ? push_beat[0] : push_beat[1];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_entry

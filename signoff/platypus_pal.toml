@@ -58,6 +58,41 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+[[allow]]
+what = "unread_input"
+names = ["palette_data[30]", "palette_data[31]", "palette_data[62]"]
+reason = "entries are 30 bits in each half of a palette beat and bit 63 flags a descriptor, so these bits carry nothing"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_control_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops in the control domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.core_ack", "u_register_port.cross_req"]
+reason = "request and acknowledge of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_addr", "u_register_port.held_wdata", "u_register_port.held_write"]
+reason = "request fields held stable by the control side while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_rdata"]
+to = ["u_register_port.reg_rdata"]
+reason = "read data held stable by the core side while the synchronized acknowledge is high"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
