@@ -13,4 +13,4 @@ set options {}
 foreach control {Layers/M1 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Layers/V1 Layers/V4 Layers/V5 Layers/V6 Layers/V7 Layers/V8 Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image {*}$options -resolution 0.25 $::env(PNG)
+save_image {*}$options -width 900 $::env(PNG)

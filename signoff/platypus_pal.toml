@@ -5,11 +5,12 @@ patience = 3
 
 [vars]
 workload = "func"
+build = "build"
 
 [files]
-synth = "build/synth/synth.v"
-def = "build/results/final.def"
-gds = "build/results/final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/results/final.def"
+gds = "$build/results/final.gds"
 
 [[mode]]
 name = "func"

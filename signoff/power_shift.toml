@@ -1,7 +1,7 @@
+# the macros are idle in shift, and their Liberty leakage (0.13 mW) already exceeds
+# the specification's 0.1 mW, so nothing is added
 [power]
 mode = "shift"
 workload = "test=shift_random"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
-macro_mw.fakeram_256x128 = 0.0
-macro_mw.fakeram7_256x32 = 0.0

@@ -1,0 +1,68 @@
+# Platypus-PAL
+
+Platypus-PAL is the palette-mode engine of an HEVC screen-content encoder. For
+each 32x32 coding unit of a 4:4:4, 10-bit CTU it assigns every pixel to the
+nearest entry of a palette chosen upstream or to escape, quantizes and rebuilds
+escapes with error feedback along the traverse scan, refines the previous
+unit's index map for run cost, and streams indices and escape levels to the
+entropy coder, the reconstruction to the loop filter and a rate and distortion
+summary to mode decision. It is one flat ASAP7 block at 1.05 GHz with 20 SRAM
+macros and full scan in 16 chains.
+
+![Routed layout, signal layers M2 to M4 and macros](doc/layout.png)
+
+The picture is made by `make picture` from the routed design of commit c035e1a.
+
+The block is **not signed off**. The table gives the targets against the
+latest measured figures, each with the run and commit that made it. Open items
+are listed in `signoff/pending`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | sign-off `slack` passed all 33 items in func and shift at SS and FF; flow +4.9 ps at func SS | sign-off on the layout of 5d5b8ac; flow at c035e1a |
+| Hold at SS and FF, both modes, 8 ps | slack >= 0 | sign-off `slack` passed; flow worst +4.9 ps (func FF) | as above |
+| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | bench at b518f98 |
+| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 101,974 synthesized, 118,781 standard cells placed and routed | c035e1a |
+| Utilization at the floorplan | 62 % | 62.9 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, c035e1a |
+| Skew, core domain in func / each shift group | <= 60 ps | 27.1 / 22.7 (rise) and 19.9 (fall) ps at SS | `make skew`, c035e1a |
+| SLVT share | <= 32 % of cells | 9.6 % | `make check-targets`, c035e1a |
+| Hold buffers | < 7 % of cell area | 2.78 % | `make check-targets`, c035e1a |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops | `make check-chains`, c035e1a |
+| Routing | no overflow, no marker | overflow 0, router markers 0 | flow, c035e1a |
+| Static IR drop, both workloads | <= 2.4 % per rail | not yet measured (see `signoff/pending`) | |
+| Testbench, coverage, mutants | pass, 90 %, 26/30 and 14/20 | 12 runs pass; 100 % lines and branches; 26/30 and 18/20 | sign-off at b518f98 |
+| Equivalence, LVS | pass | `equiv` and `lvs` passed; `rtl` failed on a false loop in the escape queue, removed in c035e1a and not yet rerun | sign-off on the layout of 5d5b8ac |
+
+Timing of paths through the SRAMs rests on their typical-only Liberty view,
+derated by 10 %, so those figures are estimates. The flow's own figures are
+taken with the same SDC and extracted wires, and are not sign-off figures.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | reference model and self-checking testbench |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | floorplan, pin order, power grid, placement, scan, clock tree and routing scripts |
+| `scripts/` | the project's own checks (floorplan, chains, routed slack) and the layout picture |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table and run records |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
+
+## Building
+
+The test command is `make ci`. It runs the sign-off command's lock, design,
+bench and mutant checks, the flow at full size through detailed routing, the
+early sign-off on the placed design, and the project's floorplan, chain and
+routed-slack checks. `.ci/run` calls it.
+
+`make gds` rebuilds every layout stage from the committed files, and `make
+signoff` runs the whole sign-off for both workloads. Results go to `build/`
+(or `BUILD=...`), and a stage reruns only when the content of its inputs
+changes.
+
+The project needs the installed sign-off command `signoff`, Verilator, OpenROAD
+and KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
+and the synthesis and layout programs named in `tools/README.rst`.
