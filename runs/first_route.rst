@@ -118,3 +118,11 @@ routing, SLVT 13.8 % of cells, hold buffers 3.25 % of cell area
 
 Not checked in this run: sign-off's own timing, IR drop and the decks (see the
 sign-off record), and the scan shift simulation.
+
+Pictures
+--------
+
+``placed_layout.png`` beside this record shows the placed design of commit
+c035e1a, drawn by ``scripts/layout_picture.tcl`` at 0.25 um a pixel (at the
+README's width the placer's cells are too small to be drawn). The README shows
+the routed design of the same commit.
