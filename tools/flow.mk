@@ -13,3 +13,17 @@ layout = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(2) $
 # options of the tree builder beyond OpenROAD's: a bound on skew, and no copies of the clock muxes,
 # which would bypass the root delays
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_gate_clones
+
+# simulator and equivalence checker of the checks
+SIM_TOOL ?= poppy
+SIM_TIMEOUT ?= 1200
+EQUIVALENCE := tools/equivalence.sh
+
+# $(call simulate_rtl,TOP,FILES,LOG): four states from X; the RTL's own assertions are left
+# to the testbench, since they fire on the unknowns before reset
+simulate_rtl = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) \
+	--no-assert $(2) > $(3) 2>&1
+
+# $(call simulate_netlist,TOP,FILES,LOG): cells without their timing
+simulate_netlist = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) \
+	-nospecify $(2) > $(3) 2>&1
