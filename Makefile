@@ -152,6 +152,80 @@ check-targets: $(RESULTS)/route.odb
 		echo "tests/cases/targets_slvt_heavy.def passed but must fail"; exit 1; \
 	else echo "tests/cases/targets_slvt_heavy.def fails as it should: $$(grep FAIL $(LOGS)/targets_case.log | head -1)"; fi
 
+# the checks below read the results as they are and build nothing; their files go to CHECKS
+CHECKS ?= $(BUILD)/checks
+CHECKS_DIR := $(abspath $(CHECKS))
+CHECK_THREADS ?= 4
+EQUIVALENCE_WALL ?= 1500
+PLATFORM_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+define need_files
+	@for file in $(1); do test -f $$file || { echo "FAIL $@: no $$file"; exit 1; }; done
+endef
+
+# $(call must_fail,NAME,LOG,PATTERN): a bad case has to fail, and for the reason it was made for
+define must_fail
+	echo "$(1) passed but must fail"; exit 1; \
+	else grep -q "$(3)" $(2) || { echo "$(1) failed without \"$(3)\", see $(2)"; exit 1; }; \
+	echo "$(1) fails as it should: $$(grep -m1 "$(3)" $(2))"; fi
+endef
+
+# the routed netlist against the RTL, in function mode
+equivalence:
+	$(call need_files,$(RESULTS)/final.v $(RTL_FILES))
+	TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
+		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence $(RESULTS)/final.v $(RTL_FILES)
+
+# a copy of the routed netlist with one gate changed must not pass; exit 2 is accepted here because
+# the search then finds no relation between the registers and ends without a trace
+equivalence-case:
+	$(call need_files,$(RESULTS)/final.v $(RTL_FILES))
+	@mkdir -p $(CHECKS_DIR)/cases
+	python3 scripts/damage.py gate $(RESULTS)/final.v $(CHECKS_DIR)/cases/final_gate.v
+	@status=0; TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
+		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence_case $(CHECKS_DIR)/cases/final_gate.v $(RTL_FILES) \
+		> $(CHECKS_DIR)/equivalence_case.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/equivalence_case.log; \
+	case $$status in \
+	1) echo "the damaged netlist fails as it should: not equivalent";; \
+	2) echo "the damaged netlist fails, with no answer (exit 2) where the real one passes";; \
+	*) echo "the damaged netlist gave exit $$status: the check did not run"; exit 1;; \
+	esac
+
+# every chain shifted in shift mode on the routed netlist, then a chain description with two
+# flops swapped and a netlist with a chain cut, which must fail
+SCAN_SHIFT := $(CHECKS_DIR)/scan_shift
+SCAN_SHIFT_MODELS = $(SCAN_SHIFT)/cells_R.v $(SCAN_SHIFT)/cells_L.v $(SCAN_SHIFT)/cells_SL.v tests/models/macros.v
+scan-shift:
+	$(call need_files,$(RESULTS)/final.v $(RESULTS)/scan_chains.txt)
+	@mkdir -p $(SCAN_SHIFT)
+	python3 scripts/cell_models.py $(PLATFORM_MODELS) $(SCAN_SHIFT)
+	python3 scripts/netlist_copy.py $(RESULTS)/final.v $(SCAN_SHIFT)/final.v
+	python3 scripts/scan_shift_bench.py $(RESULTS)/scan_chains.txt $(SCAN_SHIFT)/scan_shift_tb.sv
+	@$(call simulate_netlist,scan_shift_tb,$(SCAN_SHIFT_MODELS) $(SCAN_SHIFT)/final.v $(SCAN_SHIFT)/scan_shift_tb.sv,$(SCAN_SHIFT)/sim.log) \
+		|| { grep -h "FAIL\|rror" $(SCAN_SHIFT)/sim.log | head -20; echo "FAIL scan-shift, see $(SCAN_SHIFT)/sim.log"; exit 1; }
+	@grep "^scan_shift: PASS" $(SCAN_SHIFT)/sim.log || { echo "FAIL scan-shift: no result in $(SCAN_SHIFT)/sim.log"; exit 1; }
+	python3 scripts/damage.py swap $(RESULTS)/scan_chains.txt $(SCAN_SHIFT)/chains_swapped.txt
+	python3 scripts/scan_shift_bench.py $(SCAN_SHIFT)/chains_swapped.txt $(SCAN_SHIFT)/swapped_tb.sv
+	@if $(call simulate_netlist,scan_shift_tb,$(SCAN_SHIFT_MODELS) $(SCAN_SHIFT)/final.v $(SCAN_SHIFT)/swapped_tb.sv,$(SCAN_SHIFT)/swapped.log); then \
+		$(call must_fail,swapped chain description,$(SCAN_SHIFT)/swapped.log,FAIL chain 3 position)
+	python3 scripts/damage.py cut $(SCAN_SHIFT)/final.v $(RESULTS)/scan_chains.txt $(SCAN_SHIFT)/final_cut.v
+	@if $(call simulate_netlist,scan_shift_tb,$(SCAN_SHIFT_MODELS) $(SCAN_SHIFT)/final_cut.v $(SCAN_SHIFT)/scan_shift_tb.sv,$(SCAN_SHIFT)/cut.log); then \
+		$(call must_fail,netlist with chain 5 cut,$(SCAN_SHIFT)/cut.log,FAIL scan_out\[5\])
+
+# no unknown control output after both resets, on the RTL, then on a copy with a reset removed
+X_CHECK := $(CHECKS_DIR)/x_check
+X_CHECK_FILES = tests/models/cells.v tests/models/macros.v tests/x_check/x_check_tb.sv
+X_CHECK_CASE := tests/cases/output_packer_summary_unreset.sv
+x-check:
+	$(call need_files,$(RTL_FILES) $(X_CHECK_FILES) $(X_CHECK_CASE))
+	@mkdir -p $(X_CHECK)
+	@if $(call simulate_rtl,x_check_tb,$(subst rtl/output_packer.sv,$(X_CHECK_CASE),$(RTL_FILES)) $(X_CHECK_FILES),$(X_CHECK)/case.log); then \
+		$(call must_fail,$(X_CHECK_CASE),$(X_CHECK)/case.log,FAIL summary_valid)
+	@$(call simulate_rtl,x_check_tb,$(RTL_FILES) $(X_CHECK_FILES),$(X_CHECK)/sim.log) \
+		|| { grep -h "FAIL\|rror" $(X_CHECK)/sim.log | head -20; echo "FAIL x-check, see $(X_CHECK)/sim.log"; exit 1; }
+	@grep "^x_check: PASS" $(X_CHECK)/sim.log || { echo "FAIL x-check: no result in $(X_CHECK)/sim.log"; exit 1; }
+
 skew: $(RESULTS)/route.odb
 	$(call clock_report,$(RESULTS)/final.def,$(RESULTS)/final.spef,route)
 
@@ -170,10 +244,11 @@ check-floorplan: $(RESULTS)/place.odb
 		else echo "$$case fails as it should: $$(grep FAIL $(LOGS)/$$(basename $$case).log | head -1)"; fi; \
 	done
 
-picture: $(RESULTS)/place.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/place.def PNG=$(REPORTS)/place.png \
+# the routed layout, as committed in doc/layout.png
+picture: $(RESULTS)/route.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/final.def PNG=$(REPORTS)/layout.png \
 		openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
-	@echo "picture in $(REPORTS)/place.png"
+	@echo "picture in $(REPORTS)/layout.png"
 
 # the testbench, its mutants and the lock, from the sources alone
 function:
