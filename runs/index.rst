@@ -54,3 +54,13 @@ Runs
      - 0
      - 120,531
      - 46,258
+   * - first whole sign-off run, stopped (``signoff_first.rst``)
+     - 5d5b8ac
+     - sign-off, no verdict
+     - slack passed
+     -
+     - slack passed
+     -
+     -
+     -
+     -
