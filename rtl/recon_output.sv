@@ -141,8 +141,16 @@ module recon_output (
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      recon_last <= 1'b0;
+    end else if (out_load) begin
+      recon_last <= (skid_count != 2'd0) ? skid[skid_read_index].last : arriving.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (out_load) begin
-      {recon_last, recon_data} <= (skid_count != 2'd0) ? skid[skid_read_index] : arriving;
+      recon_data <= (skid_count != 2'd0) ? skid[skid_read_index].data : arriving.data;
     end
   end
 
