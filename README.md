@@ -11,7 +11,7 @@ macros and full scan in 16 chains.
 
 ![Routed layout, signal layers M2 to M4 and macros](doc/layout.png)
 
-The picture is made by `make picture` from the routed design of commit c035e1a.
+The picture is made by `make picture` from the routed design of commit 3fc4aaa.
 
 The block is **not signed off**. The table gives the targets against the
 latest measured figures, each with the run and commit that made it. Open items
@@ -19,19 +19,20 @@ are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | sign-off `slack` passed all 33 items in func and shift at SS and FF; flow +4.9 ps at func SS | sign-off on the layout of 5d5b8ac; flow at c035e1a |
-| Hold at SS and FF, both modes, 8 ps | slack >= 0 | sign-off `slack` passed; flow worst +4.9 ps (func FF) | as above |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | sign-off `slack` passed all 33 items in func and shift at SS and FF (layout of 5d5b8ac); flow +18.6 ps at func SS | sign-off on 5d5b8ac; flow at 3fc4aaa |
+| Hold at SS and FF, both modes, 8 ps | slack >= 0 | sign-off `slack` passed (5d5b8ac); flow worst +4.6 ps (func FF) | as above |
 | Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | bench at b518f98 |
-| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 101,974 synthesized, 118,781 standard cells placed and routed | c035e1a |
-| Utilization at the floorplan | 62 % | 62.9 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, c035e1a |
-| Skew, core domain in func / each shift group | <= 60 ps | 27.1 / 22.7 (rise) and 19.9 (fall) ps at SS | `make skew`, c035e1a |
-| SLVT share | <= 32 % of cells | 9.6 % | `make check-targets`, c035e1a |
-| Hold buffers | < 7 % of cell area | 2.78 % | `make check-targets`, c035e1a |
-| Scan chains | 16, within two flops | 1,715 to 1,717 flops | `make check-chains`, c035e1a |
-| Routing | no overflow, no marker | overflow 0, router markers 0 | flow, c035e1a |
+| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 102,297 synthesized, 119,319 standard cells routed | 3fc4aaa |
+| Placed timing at SS, ideal clocks | within 5 % (-48 ps) | WNS -21.7 ps, TNS -104 ps | flow at 3fc4aaa |
+| Utilization at the floorplan | 62 % | 62.7 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, 3fc4aaa |
+| Skew, core domain in func / each shift group | <= 60 ps | 29.1 / 26.8 (rise) and 19.3 (fall) ps at SS | `make skew`, 3fc4aaa |
+| SLVT share | <= 32 % of cells | 10.3 % | `make check-targets`, 3fc4aaa |
+| Hold buffers | < 7 % of cell area | 2.74 % | `make check-targets`, 3fc4aaa |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops; shift simulation through all 16 passes | `make check-chains`, `make scan-shift` (c035e1a layout) |
+| Routing | no overflow, no marker | overflow 0, router markers 0 | flow, 3fc4aaa |
 | Static IR drop, both workloads | <= 2.4 % per rail | not yet measured (see `signoff/pending`) | |
-| Testbench, coverage, mutants | pass, 90 %, 26/30 and 14/20 | 12 runs pass; 100 % lines and branches; 26/30 and 18/20 | sign-off at b518f98 |
-| Equivalence, LVS | pass | `equiv` and `lvs` passed; `rtl` failed on a false loop in the escape queue, removed in c035e1a and not yet rerun | sign-off on the layout of 5d5b8ac |
+| Testbench, coverage, mutants | pass, 90 %, 26/30 and 14/20 | 12 runs pass; 100 % lines and branches; 26/30 and 18/20 | sign-off at b518f98 and c035e1a |
+| Equivalence, LVS | pass | sign-off `equiv` and `lvs` passed (5d5b8ac); `make equivalence` proves the routed netlist of c035e1a equal to the RTL | as named |
 
 Timing of paths through the SRAMs rests on their typical-only Liberty view,
 derated by 10 %, so those figures are estimates. The flow's own figures are
