@@ -64,3 +64,13 @@ Runs
      -
      -
      -
+   * - recon_last reset (flow of ``make gds``)
+     - 3fc4aaa
+     - detailed route, GDS
+     - +18.6 (flow, func SS); placed -21.7
+     - 0; placed -104
+     - +4.6 (flow, func FF)
+     - 0
+     - 0
+     - 119,319
+     - 46,243
