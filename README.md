@@ -30,7 +30,7 @@ are listed in `signoff/pending`.
 | Hold buffers | < 7 % of cell area | 2.74 % | `make check-targets`, 3fc4aaa |
 | Scan chains | 16, within two flops | 1,715 to 1,717 flops; shift simulation through all 16 passes | `make check-chains`, `make scan-shift` (c035e1a layout) |
 | Routing | no overflow, no marker | overflow 0, router markers 0 | flow, 3fc4aaa |
-| Static IR drop, both workloads | <= 2.4 % per rail | not yet measured (see `signoff/pending`) | |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 6.35 % VDD, 6.15 % VSS at 62.8 mW, fed at the M8 pins rather than the bumps (estimate, missed); shift: not run | sign-off power and ir, layout of c035e1a |
 | Testbench, coverage, mutants | pass, 90 %, 26/30 and 14/20 | 12 runs pass; 100 % lines and branches; 26/30 and 18/20 | sign-off at b518f98 and c035e1a |
 | Equivalence, LVS | pass | sign-off `equiv` and `lvs` passed (5d5b8ac); `make equivalence` proves the routed netlist of c035e1a equal to the RTL | as named |
 
