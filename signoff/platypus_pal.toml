@@ -1,4 +1,4 @@
-include = ["signoff/platypus_pal.limits.toml", "signoff/power_$workload.toml"]
+include = ["signoff/platypus_pal.limits.toml", "signoff/power_$workload.toml", "signoff/power_sources.toml"]
 name = "platypus_pal-$workload"
 design = "design.json"
 patience = 3
