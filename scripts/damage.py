@@ -2,11 +2,13 @@
 """Usage: damage.py gate NETLIST.v OUT.v
        damage.py cut NETLIST.v CHAINS.txt OUT.v
        damage.py swap CHAINS.txt OUT.txt
+       damage.py port NETLIST.v PORT OUT.v
 
 Writes a damaged copy for the checks' bad cases:
   gate  the first AND2x2 becomes an OR2x2
   cut   the scan input of the middle flop of chain 5 is tied low
   swap  the flops at positions 100 and 102 of chain 3 trade places in the description
+  port  the buffer that drives output PORT becomes an inverter
 """
 import re
 import sys
@@ -70,12 +72,25 @@ def swap(chains, out):
     print(f"damage: positions {' and '.join(SWAP_POSITIONS)} of chain {SWAP_CHAIN} swapped in {out}")
 
 
+def port(netlist, name, out):
+    text = open(netlist).read()
+    match = re.search(r"^(\s*)BUFx\d+[a-z]*_ASAP7_75t_(R|L|SL)(\s+[^;]*?\.Y\(" + re.escape(name) + r"\)\);)",
+                      text, re.M | re.S)
+    if not match:
+        sys.exit(f"FAIL {netlist}: no buffer drives {name}")
+    replaced = f"{match.group(1)}INVx2_ASAP7_75t_{match.group(2)}{match.group(3)}"
+    open(out, "w").write(text[:match.start()] + replaced + text[match.end():])
+    print(f"damage: the buffer of {name} is now an inverter in {out}")
+
+
 def main():
     arguments = sys.argv[1:]
     if arguments[:1] == ["gate"] and len(arguments) == 3:
         gate(*arguments[1:])
     elif arguments[:1] == ["cut"] and len(arguments) == 4:
         cut(*arguments[1:])
+    elif arguments[:1] == ["port"] and len(arguments) == 4:
+        port(*arguments[1:])
     elif arguments[:1] == ["swap"] and len(arguments) == 3:
         swap(*arguments[1:])
     else:

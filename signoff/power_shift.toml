@@ -2,6 +2,6 @@
 # the specification's 0.1 mW, so nothing is added
 [power]
 mode = "shift"
-workload = "test=shift_random"
+workload = "test=shift_random,seed=1"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
