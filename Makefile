@@ -23,8 +23,8 @@ REPORTS := $(abspath $(BUILD)/reports)
 LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
-.PHONY: all synth floorplan place scan cts global-route route gds check-chains skew early signoff-timing \
-	check-floorplan power-sources picture clean FORCE function ci signoff check-route check-targets
+.PHONY: all synth floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
+	check-floorplan power-sources equivalence-gate-case picture clean FORCE function ci signoff check-route check-targets
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -111,8 +111,28 @@ $(RESULTS)/route.odb: $(RESULTS)/route.sha256
 	$(MODES_ENV) $(call layout,flow/route.tcl,$(LOGS)/route.log)
 	@grep -h "DRT-0199\|violations" $(LOGS)/route.log | tail -3
 	@cat $(REPORTS)/route_summary.rpt
+	$(route_copies)
 
-$(RESULTS)/final.gds: $(RESULTS)/route.odb scripts/merge_gds.py
+# a repair by the ECO overwrites the final files, so route's own are kept as route.def, route.v
+# and route.spef; a build routed before the ECO stage existed gets them once from its final files
+route_copies = for kind in def v spef; do cp $(RESULTS)/final.$$kind $(RESULTS)/route.$$kind; done
+$(RESULTS)/route.spef: | $(RESULTS)/route.odb
+	$(route_copies)
+
+# repairs on the routed layout when a margin is missed, else a copy of it; the margins are in ps
+export ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN ?= 0
+ECO_INPUTS := $(RESULTS)/route.odb $(RESULTS)/route.spef $(STAGE_INPUTS) flow/eco.tcl
+$(RESULTS)/eco.sha256: FORCE $(RESULTS)/route.odb $(RESULTS)/route.spef
+	$(call input_hash,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(NUM_CORES))
+
+$(RESULTS)/eco.odb: $(RESULTS)/eco.sha256
+	$(MODES_ENV) $(call layout,flow/eco.tcl,$(LOGS)/eco.log)
+	@grep -h "^eco:" $(LOGS)/eco.log
+	@touch $@
+	@cat $(REPORTS)/eco_summary.rpt
+
+$(RESULTS)/final.gds: $(RESULTS)/eco.odb scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(RESULTS)/final.def $@ > $(LOGS)/gds.log 2>&1 || { cat $(LOGS)/gds.log; exit 1; }
 	@tail -2 $(LOGS)/gds.log
 
@@ -123,6 +143,7 @@ scan: $(RESULTS)/scan.odb
 cts: $(RESULTS)/cts.odb
 global-route: $(RESULTS)/global_route.odb
 route: $(RESULTS)/route.odb
+eco: $(RESULTS)/eco.odb
 gds: $(RESULTS)/final.gds
 
 # chain rules on the scan netlist, and on a bad case that must fail
@@ -135,8 +156,8 @@ check-chains: $(RESULTS)/scan.odb
 	done
 
 # routed slack and router markers against the pending list, and a bad case that must fail
-check-route: $(RESULTS)/route.odb
-	python3 scripts/check_route.py $(REPORTS)/route_summary.rpt $(REPORTS)/route_drc.rpt signoff/pending
+check-route: $(RESULTS)/eco.odb
+	python3 scripts/check_route.py $(REPORTS)/eco_summary.rpt $(REPORTS)/eco_drc.rpt signoff/pending
 	@if python3 scripts/check_route.py tests/cases/route_summary_hold_miss.rpt tests/cases/route_drc_clean.rpt \
 		tests/cases/route_pending_empty.txt > $(LOGS)/route_case.log 2>&1; then \
 		echo "tests/cases/route_summary_hold_miss.rpt passed but must fail"; exit 1; \
@@ -145,7 +166,7 @@ check-route: $(RESULTS)/route.odb
 # SLVT share and hold-buffer area of the routed design, and a bad case that must fail
 TARGET_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
-check-targets: $(RESULTS)/route.odb
+check-targets: $(RESULTS)/eco.odb
 	python3 scripts/check_targets.py $(RESULTS)/final.def signoff/pending $(TARGET_LEFS)
 	@if python3 scripts/check_targets.py tests/cases/targets_slvt_heavy.def tests/cases/route_pending_empty.txt \
 		$(TARGET_LEFS) > $(LOGS)/targets_case.log 2>&1; then \
@@ -176,21 +197,30 @@ equivalence:
 	TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
 		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence $(RESULTS)/final.v $(RTL_FILES)
 
-# a copy of the routed netlist with one gate changed must not pass; exit 2 is accepted here because
-# the search then finds no relation between the registers and ends without a trace
+# copies of the routed netlist that must not pass: one with the buffer of an output port turned
+# into an inverter, which must be proved different (exit 1), and one with a gate deep in the logic
+# changed, where the search ends without an answer (exit 2) and the case stays on the pending list
 equivalence-case:
+	$(call need_files,$(RESULTS)/final.v $(RTL_FILES))
+	@mkdir -p $(CHECKS_DIR)/cases
+	python3 scripts/damage.py port $(RESULTS)/final.v summary_valid $(CHECKS_DIR)/cases/final_port.v
+	@status=0; TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
+		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence_port $(CHECKS_DIR)/cases/final_port.v $(RTL_FILES) \
+		> $(CHECKS_DIR)/equivalence_port.log 2>&1 || status=$$?; \
+	tail -3 $(CHECKS_DIR)/equivalence_port.log; \
+	if [ $$status = 1 ]; then echo "the damaged netlist fails as it should: not equivalent"; \
+	else echo "FAIL: the damaged netlist gave exit $$status, not a proven difference"; exit 1; fi
+
+equivalence-gate-case:
 	$(call need_files,$(RESULTS)/final.v $(RTL_FILES))
 	@mkdir -p $(CHECKS_DIR)/cases
 	python3 scripts/damage.py gate $(RESULTS)/final.v $(CHECKS_DIR)/cases/final_gate.v
 	@status=0; TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
-		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence_case $(CHECKS_DIR)/cases/final_gate.v $(RTL_FILES) \
-		> $(CHECKS_DIR)/equivalence_case.log 2>&1 || status=$$?; \
-	cat $(CHECKS_DIR)/equivalence_case.log; \
-	case $$status in \
-	1) echo "the damaged netlist fails as it should: not equivalent";; \
-	2) echo "the damaged netlist fails, with no answer (exit 2) where the real one passes";; \
-	*) echo "the damaged netlist gave exit $$status: the check did not run"; exit 1;; \
-	esac
+		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence_gate $(CHECKS_DIR)/cases/final_gate.v $(RTL_FILES) \
+		> $(CHECKS_DIR)/equivalence_gate.log 2>&1 || status=$$?; \
+	tail -3 $(CHECKS_DIR)/equivalence_gate.log; \
+	if [ $$status = 1 ]; then echo "the damaged netlist fails as it should: not equivalent"; \
+	else echo "FAIL: the damaged netlist gave exit $$status, not a proven difference"; exit 1; fi
 
 # every chain shifted in shift mode on the routed netlist, then a chain description with two
 # flops swapped and a netlist with a chain cut, which must fail
@@ -226,7 +256,7 @@ x-check:
 		|| { grep -h "FAIL\|rror" $(X_CHECK)/sim.log | head -20; echo "FAIL x-check, see $(X_CHECK)/sim.log"; exit 1; }
 	@grep "^x_check: PASS" $(X_CHECK)/sim.log || { echo "FAIL x-check: no result in $(X_CHECK)/sim.log"; exit 1; }
 
-skew: $(RESULTS)/route.odb
+skew: $(RESULTS)/eco.odb
 	$(call clock_report,$(RESULTS)/final.def,$(RESULTS)/final.spef,route)
 
 early: $(RESULTS)/place.odb
@@ -255,17 +285,17 @@ power-sources: $(RESULTS)/floorplan.odb
 		cat $(RESULTS)/power_sources.toml; } > signoff/power_sources.toml
 
 # the routed layout, as committed in doc/layout.png
-picture: $(RESULTS)/route.odb
+picture: $(RESULTS)/eco.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/final.def PNG=$(REPORTS)/layout.png \
 		openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 	@echo "picture in $(REPORTS)/layout.png"
 
 # the testbench, its mutants and the lock, from the sources alone
 function:
-	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
-# continuous integration: function, the flow through detailed routing and its checks
-ci: function check-floorplan early check-chains check-route check-targets
+# continuous integration: function, the flow through detailed routing, its checks and equivalence
+ci: function check-floorplan early check-chains check-route check-targets equivalence
 
 # every check of the sign-off command, for each workload
 signoff: $(RESULTS)/final.gds check-floorplan check-chains check-route check-targets

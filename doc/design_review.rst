@@ -81,17 +81,19 @@ Plan review
        flops.
      - medium
      - Groups equal within 8 flops.
-     - ``make check-chains`` on the stitched netlist (chains of 1,715 to 1,717
-       flops, groups of 13,724 and 13,731), which fails on the unbalanced case
-       in ``tests/cases``
+     - ``make check-chains`` on the stitched netlist of 3fc4aaa (chains of
+       1,715 to 1,717 flops, groups of 13,724 and 13,731), which fails on the
+       unbalanced case in ``tests/cases``, and ``make scan-shift`` through all
+       16 chains of the routed netlist
    * - R10
      - The control tree and the separate roots break 60 ps of skew.
      - medium
      - One latency target for the rise, fall and control trees, with delay
        added to the shorter ones.
-     - ``make skew`` after routing: 26.1 ps over the core domain in func at
-       SS. Still open: the rise group reads 71.2 ps in shift at SS (see the
-       run records)
+     - ``make skew`` on the routed layout of 3fc4aaa: 29.1 ps over the core
+       domain in func at SS (18.4 at FF), 26.8 and 19.3 ps within the rise
+       and fall groups in shift at SS (21.8 and 12.5 at FF), root means
+       within 11 ps of each other in func
    * - R11
      - The U needs 347.5 um of width against a 350 um core.
      - high
@@ -111,8 +113,9 @@ Plan review
      - medium
      - SRAM clocks scheduled early by a stated offset, input registers at the
        channel mouths.
-     - ``make check-targets`` after routing: hold buffers 3.25 % of cell
-       area
+     - ``make check-targets`` on the routed layout of 3fc4aaa: hold buffers
+       2.74 % of cell area. ``make skew`` gives each SRAM clock 50 to 100 ps
+       ahead of its registers in func at SS
 
 Second review
 -------------
