@@ -24,7 +24,7 @@ LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
 .PHONY: all synth floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
-	check-floorplan power-sources equivalence-gate-case picture clean FORCE function ci signoff check-route check-targets
+	check-floorplan power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff check-route check-targets
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -278,6 +278,16 @@ check-floorplan: $(RESULTS)/place.odb
 			echo "$$case passed but must fail"; exit 1; \
 		else echo "$$case fails as it should: $$(grep FAIL $(LOGS)/$$(basename $$case).log | head -1)"; fi; \
 	done
+
+# each SRAM's counted power in the sign-off runs of both workloads, and a bad case that must fail
+SIGNOFF_RUNS ?= $(BUILD)
+macro-power:
+	python3 scripts/macro_power.py $(SIGNOFF_RUNS)/signoff-func/power/instances.tsv signoff/power_func.toml
+	python3 scripts/macro_power.py $(SIGNOFF_RUNS)/signoff-shift/power/instances.tsv signoff/power_shift.toml
+	@if python3 scripts/macro_power.py tests/cases/power_instances_short.tsv signoff/power_func.toml \
+		> $(LOGS)/macro_power_case.log 2>&1; then \
+		echo "tests/cases/power_instances_short.tsv passed but must fail"; exit 1; \
+	else echo "tests/cases/power_instances_short.tsv fails as it should: $$(grep -m1 FAIL $(LOGS)/macro_power_case.log)"; fi
 
 # the bump feed points for sign-off's IR check, committed in signoff/
 power-sources: $(RESULTS)/floorplan.odb
