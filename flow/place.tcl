@@ -13,6 +13,15 @@ foreach port {scan_en test_mode} {
     -net_name ${port}_buffered
 }
 
+# repair would otherwise take a port's buffer out again, or hang logic beside it
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1
+      && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # global placement with ideal clocks
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)
 

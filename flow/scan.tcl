@@ -313,6 +313,7 @@ dict for {chain names} $chains {
   set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_in_buffer_$chain]
   set previous [odb::dbNet_create $block scan_in_buffered_$chain]
   [$in_buffer findITerm A] connect $in_net
+  $in_net setDoNotTouch 1
   [$in_buffer findITerm Y] connect $previous
   set in_box [[lindex [$in_term getBPins] 0] getBBox]
   $in_buffer setLocation [$in_box xMin] [expr {round(($centre_y - 1.0) * $dbu)}]
