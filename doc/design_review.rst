@@ -162,7 +162,9 @@ Second review
      - Every unit takes a snapshot of the active registers at its descriptor.
        Writes become active together at the next descriptor of unit 0 after a
        commit.
-     - ``test=registers``: writes and commits during traffic
+     - ``test=registers``: writes and commits during traffic, and after a
+       core reset a commit pending while a descriptor of unit 0 is held or
+       dropped by framing
    * - S5
      - At 280 cycles the searched set holds unit k+1's palette when the
        refinement starts unit k at about cycle 288.

@@ -213,11 +213,38 @@ package pal_model_check_pkg;
     expect_equal("unlisted", m.read(8'h07), 0);
     m.write(ADDR_COMMIT, 1);
     expect_equal("pending", m.read(ADDR_STATUS), 1);
+
+    // a held descriptor takes the commit at the lock, with what was written until then
     m.palette_in(unit_descriptor(1, 1, 1, 4), 1'b1);
-    expect_equal("no commit on unit 1", m.active.weights, 12'h112);
     m.palette_in(unit_descriptor(1, 0, 1, 4), 1'b1);
-    expect_equal("commit on unit 0", m.active.weights, 12'h321);
+    expect_equal("held: no commit", m.active.weights, 12'h112);
+    m.write(ADDR_WEIGHTS, 32'h0000_0456);
+    m.pixel_in({1'b1, 7'd1, 120'd0}, 1'b0);
+    expect_equal("held: commit at the lock", m.active.weights, 12'h456);
+    expect_equal("held: commit clears", m.read(ADDR_COMMIT), 0);
+    expect_equal("held: unit weights", m.filled[0].weights, 12'h456);
+
+    // once locked, a commit lands at the handshake of unit 0
+    m.write(ADDR_WEIGHTS, 32'h0000_0789);
+    m.write(ADDR_COMMIT, 1);
+    m.palette_in(unit_descriptor(1, 1, 1, 4), 1'b1);
+    expect_equal("no commit on unit 1", m.active.weights, 12'h456);
+    m.palette_in(unit_descriptor(2, 0, 1, 4), 1'b1);
+    expect_equal("commit on unit 0", m.active.weights, 12'h789);
     expect_equal("commit clears", m.read(ADDR_COMMIT), 0);
+
+    // a descriptor dropped by framing leaves the commit pending
+    m = new();
+    m.write(ADDR_WEIGHTS, 32'h0000_0321);
+    m.write(ADDR_COMMIT, 1);
+    m.pixel_in({1'b1, 7'd9, 120'd0}, 1'b0);
+    m.palette_in(unit_descriptor(8, 0, 1, 4), 1'b1);
+    expect_equal("dropped: units", m.palette_units_dropped, 1);
+    expect_equal("dropped: pending", m.read(ADDR_COMMIT), 1);
+    expect_equal("dropped: no commit", m.active.weights, 12'h112);
+    m.palette_in(unit_descriptor(9, 0, 1, 4), 1'b1);
+    expect_equal("dropped: commit at the lock", m.active.weights, 12'h321);
+    expect_equal("dropped: commit clears", m.read(ADDR_COMMIT), 0);
   endfunction
 
   function automatic int self_check();

@@ -33,7 +33,6 @@ package pal_model_pkg;
   typedef struct packed {
     logic last;
     logic [63:0] data;
-    reg_values_t regs;
   } palette_beat_t;
 
   // register bank
@@ -466,11 +465,7 @@ package pal_model_pkg;
     endfunction
 
     function void palette_in(logic [63:0] data, logic last);
-      if (data[63] && data[8:7] == 2'd0 && pending) begin
-        active = written;
-        pending = 0;
-      end
-      palette_raw.push_back({last, data, active});
+      palette_raw.push_back({last, data});
       advance();
     endfunction
 
@@ -532,11 +527,16 @@ package pal_model_pkg;
         end
       end
 
+      // a descriptor is accepted here, at its handshake once locked or at the lock while held
       while (palette_raw.size() > 0) begin
         palette_beat_t beat;
         beat = palette_raw.pop_front();
         if (filling == null) begin
-          if (beat.data[63]) filling = new(beat.data, beat.regs);
+          if (beat.data[63] && beat.data[8:7] == 2'd0 && pending) begin
+            active = written;
+            pending = 0;
+          end
+          if (beat.data[63]) filling = new(beat.data, active);
         end else begin
           filling.add_entries(beat.data);
         end

@@ -130,17 +130,23 @@ module platypus_pal_tb;
   pixel_beat_t pixel_queue [$];
   int pixel_gap = 0;
   bit pixel_hold = 0;
+  bit reg_busy = 0;
+  bit first_beat_waiting = 0;
   longint pixel_transfers = 0;
 
+  // before the lock a first beat can also be a commit point, and it never meets a register transfer either
   always @(posedge core_clk) begin
     if (pixel_valid && pixel_ready) begin
       pixel_transfers++;
+      if (pixel_data[127]) first_beat_waiting = 0;
       if (core_rst_n) model.pixel_in(pixel_data, pixel_last);
     end
     if (!pixel_valid || pixel_ready) begin
-      if (pixel_queue.size() > 0 && !pixel_hold && !pixel_rng.chance(pixel_gap)) begin
+      if (pixel_queue.size() > 0 && !pixel_hold && !pixel_rng.chance(pixel_gap) &&
+          !(pixel_queue[0].data[127] && !model.locked && reg_busy)) begin
         pixel_beat_t beat;
         beat = pixel_queue.pop_front();
+        if (beat.data[127] && !model.locked) first_beat_waiting = 1;
         pixel_valid <= 1'b1;
         pixel_data <= beat.data;
         pixel_last <= beat.last;
@@ -156,7 +162,6 @@ module platypus_pal_tb;
   int palette_gap = 0;
   bit palette_hold = 0;
   int stop_after = -1;
-  bit reg_busy = 0;
   bit descriptor_waiting = 0;
   int first_descriptors = 0;
   int descriptor_gap [int];
@@ -437,6 +442,7 @@ module platypus_pal_tb;
     model.core_reset();
     clear_checkers();
     descriptor_waiting = palette_valid && first_descriptor(palette_data);
+    first_beat_waiting = pixel_valid && pixel_data[127];
     core_edges_at_rise = core_edges_after_fall;
     core_rst_n = 1'b1;
   endtask
@@ -471,7 +477,7 @@ module platypus_pal_tb;
     while (!done) begin
       forever begin
         @(posedge ctrl_clk);
-        if (ctrl_rst_n && !descriptor_waiting) break;
+        if (ctrl_rst_n && !descriptor_waiting && !first_beat_waiting) break;
       end
       reg_busy = 1;
       ctrl_mark = ctrl_falls;
@@ -859,6 +865,9 @@ module platypus_pal_tb;
     logic [7:0] addresses [$];
     logic [31:0] values [$];
     int units;
+    pal_ctu_stimulus s;
+    int descriptors;
+    longint transfers;
 
     // reset values and unlisted addresses
     for (int a = 0; a < 8'h18; a++) reg_expect(8'(a));
@@ -911,7 +920,49 @@ module platypus_pal_tb;
     drain(30000);
     reg_expect(ADDR_STATUS);
     reg_expect(ADDR_COMMIT);
-    expect_units("registers", 16);
+
+    // after a core reset, CTU 45's descriptor is held while CTU 44's pixels are dropped, and a commit
+    // requested meanwhile lands at the lock
+    core_reset_pulse(4);
+    pixel_hold = 1;
+    descriptors = first_descriptors;
+    s = random_ctu(content_rng, 45);
+    queue_pixels(random_ctu(content_rng, 44));
+    queue_ctu(s);
+    wait (first_descriptors > descriptors);
+    foreach (addresses[i]) reg_set(addresses[i], values[i]);
+    reg_set(ADDR_COMMIT, 32'h0000_0001);
+    reg_expect(ADDR_COMMIT);
+    pixel_hold = 0;
+    while (!model.locked) @(posedge core_clk);
+    reg_expect(ADDR_COMMIT);
+    drain(20000);
+
+    // after another, CTU 46's unit 0 is dropped behind CTU 47's pixels, so the commit stays pending for
+    // CTU 47 and takes what is written until then
+    core_reset_pulse(4);
+    reg_set(ADDR_WEIGHTS, 32'h0000_0F01);
+    reg_set(ADDR_THRESHOLD, 32'h0000_0010);
+    reg_set(ADDR_LAMBDA, 32'h0000_0000);
+    reg_set(ADDR_COMMIT, 32'h0000_0001);
+    s = random_ctu(content_rng, 47);
+    transfers = pixel_transfers;
+    queue_pixels(s);
+    wait (pixel_transfers > transfers);
+    queue_palettes(random_ctu(content_rng, 46));
+    wait (palette_queue.size() == 0 && !palette_valid);
+    reg_expect(ADDR_COMMIT);
+    reg_expect(ADDR_STATUS);
+    reg_set(ADDR_WEIGHTS, 32'h0000_0135);
+    queue_palettes(s);
+    while (!model.locked) @(posedge core_clk);
+    reg_expect(ADDR_COMMIT);
+    drain(20000);
+    reg_expect(ADDR_STATUS);
+    expect_units("registers", 24);
+    if (model.pixel_ctus_dropped != 1 || model.palette_units_dropped != 1)
+      fail($sformatf("registers: framing dropped %0d pixel CTUs and %0d palette units, 1 and 1 intended",
+                     model.pixel_ctus_dropped, model.palette_units_dropped));
   endtask
 
   task automatic run_limits();
