@@ -463,3 +463,10 @@ Budgets
 
 For IR analysis an active 256x128 macro counts 3.0 mW, a 256x32 1.5 mW and an
 idle macro 0.1 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3fc4aaa. All twelve testbench runs together cover
+every line and branch of it. A later change to ``rtl/`` needs a reason from a
+run report, a review or a failing test, and is listed here with that reason.
