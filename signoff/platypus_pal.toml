@@ -46,6 +46,18 @@ name = ["summary_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.380]
 
+# in func the scan pins carry no data, but they stay timed with half a core period, as the
+# function SDC gives them, so that no path through them goes unconstrained
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.476]
+
 # in shift every port is timed against scan_clk, 2.0 ns from its edge
 [[timing.port]]
 name = ["*"]
