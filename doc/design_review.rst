@@ -75,7 +75,9 @@ Plan review
      - medium
      - Each SRAM's clock is gated when idle and in shift. ``macro_mw`` is the
        specification's figure less the Liberty's own power.
-     - open until both IR runs list each macro's power
+     - ``make macro-power`` on the whole sign-off runs of both workloads
+       (layout of 5900f7e): every SRAM counted at or above 3.0, 1.5 or
+       0.1 mW, and static drop of 0.99 % on VDD and 1.65 % on VSS in func
    * - R9
      - Shift groups equal within 16 flops do not give 16 chains within two
        flops.

@@ -74,3 +74,33 @@ Runs
      - 0
      - 119,319
      - 46,243
+   * - whole function run, stopped in the timing audit (``signoff_whole.rst``)
+     - 3fc4aaa
+     - sign-off, no verdict
+     - slack passed
+     -
+     - slack passed
+     -
+     - drc passed
+     -
+     -
+   * - port nets kept from repair (flow of ``make gds``)
+     - 5900f7e
+     - detailed route, GDS
+     - +15.6 (flow, func SS); placed -23.4
+     - 0; placed -152
+     - +6.1 (flow, func FF)
+     - 0
+     - 0
+     - 118,928
+     - 46,219
+   * - whole function run (``signoff_whole.rst``)
+     - 5900f7e
+     - SIGNOFF FAIL (sdc)
+     - +16 (func SS)
+     - 0
+     - +5 (func FF)
+     - 0
+     - 0
+     - 118,928
+     - 46,219

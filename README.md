@@ -55,14 +55,19 @@ taken with the same SDC and extracted wires, and are not sign-off figures.
 ## Building
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutant checks, the flow at full size through detailed routing, the
-early sign-off on the placed design, and the project's floorplan, chain and
-routed-slack checks. `.ci/run` calls it.
+bench, mutant and coverage checks, the flow at full size through detailed
+routing and the ECO stage, the early sign-off on the placed design, the
+project's floorplan, chain, routed-slack and target checks, and the equivalence
+of the final netlist to the RTL. `.ci/run` calls it.
 
 `make gds` rebuilds every layout stage from the committed files, and `make
 signoff` runs the whole sign-off for both workloads. Results go to `build/`
 (or `BUILD=...`), and a stage reruns only when the content of its inputs
-changes.
+changes. Checks that CI leaves out, for their run time: `make scan-shift`
+(every chain shifted on the routed netlist), `make x-check` (no control output
+unknown after reset, four-state), `make equivalence-case` and
+`make equivalence-gate-case` (damaged netlists that must fail), and
+`make macro-power` (each SRAM's power in the sign-off runs).
 
 The project needs the installed sign-off command `signoff`, Verilator, OpenROAD
 and KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
