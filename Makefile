@@ -24,7 +24,7 @@ LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
 .PHONY: all synth floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
-	check-floorplan power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff check-route check-targets
+	check-floorplan layout-checks power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff check-route check-targets
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -162,6 +162,10 @@ check-route: $(RESULTS)/eco.odb
 		tests/cases/route_pending_empty.txt > $(LOGS)/route_case.log 2>&1; then \
 		echo "tests/cases/route_summary_hold_miss.rpt passed but must fail"; exit 1; \
 	else echo "tests/cases/route_summary_hold_miss.rpt fails as it should: $$(grep FAIL $(LOGS)/route_case.log | head -1)"; fi
+	@if python3 scripts/check_route.py tests/cases/route_summary_unrouted.rpt tests/cases/route_drc_clean.rpt \
+		tests/cases/route_pending_empty.txt > $(LOGS)/route_unrouted_case.log 2>&1; then \
+		echo "tests/cases/route_summary_unrouted.rpt passed but must fail"; exit 1; \
+	else echo "tests/cases/route_summary_unrouted.rpt fails as it should: $$(grep FAIL $(LOGS)/route_unrouted_case.log | head -1)"; fi
 
 # SLVT share and hold-buffer area of the routed design, and a bad case that must fail
 TARGET_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -262,6 +266,10 @@ skew: $(RESULTS)/eco.odb
 early: $(RESULTS)/place.odb
 	signoff run signoff/platypus_pal.toml --early $(RESULTS)/place.def --out $(BUILD)/signoff-early
 
+# supplies and macros of the routed layout, by the sign-off command's own checks
+layout-checks: $(RESULTS)/final.gds
+	signoff run signoff/platypus_pal.toml --only grid,macros -j $(NUM_CORES) --out $(BUILD)/signoff-layout
+
 signoff-timing: $(RESULTS)/final.gds
 	signoff run signoff/platypus_pal.toml --only slack,electrical --out $(BUILD)/signoff-timing
 
@@ -305,7 +313,7 @@ function:
 	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
 # continuous integration: function, the flow through detailed routing, its checks and equivalence
-ci: function check-floorplan early check-chains check-route check-targets equivalence
+ci: function check-floorplan early check-chains check-route check-targets layout-checks equivalence
 
 # every check of the sign-off command, for each workload
 signoff: $(RESULTS)/final.gds check-floorplan check-chains check-route check-targets

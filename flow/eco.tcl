@@ -163,6 +163,18 @@ if {$repair_sides eq {}} {
 report_scenes $::env(REPORTS)/eco_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORTS)/eco_summary.rpt
 report_design_area >> $::env(REPORTS)/eco_summary.rpt
+
+# signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+      && [$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set handle [open $::env(REPORTS)/eco_summary.rpt a]
+puts $handle "Unrouted nets $unrouted"
+close $handle
 foreach scene $scenes side {max max min min} {
   report_checks -scenes $scene -path_delay $side -group_path_count 3 -format full_clock_expanded \
     > $::env(REPORTS)/eco_${scene}_$side.rpt

@@ -15,6 +15,7 @@ def fail(message):
 
 def read_summary(path):
     slack = {}
+    unrouted = None
     with open(path) as summary:
         lines = [line.split() for line in summary if line.strip()]
     if not lines or lines[0][:5] != ["scene", "setup_ps", "tns_ps", "hold_ps", "hold_tns_ps"]:
@@ -22,13 +23,18 @@ def read_summary(path):
     for fields in lines[1:]:
         if fields[0] == "Design":
             continue
+        if fields[:2] == ["Unrouted", "nets"] and len(fields) == 3:
+            unrouted = int(fields[2])
+            continue
         if len(fields) != 5 or fields[0] not in SCENES:
             sys.exit(f"FAIL {path}: unread line {' '.join(fields)}")
         slack[fields[0]] = [float(value) for value in fields[1:]]
     for scene in SCENES:
         if scene not in slack:
             sys.exit(f"FAIL {path}: scene {scene} missing")
-    return slack
+    if unrouted is None:
+        sys.exit(f"FAIL {path}: no count of unrouted nets")
+    return slack, unrouted
 
 
 def read_markers(path):
@@ -51,7 +57,7 @@ def read_pending(path):
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
-    slack = read_summary(sys.argv[1])
+    slack, unrouted = read_summary(sys.argv[1])
     markers = read_markers(sys.argv[2])
     pending = read_pending(sys.argv[3])
 
@@ -63,6 +69,9 @@ def main():
         if hold < 0:
             missed.add(f"route_hold_{scene}")
     print(f"router markers: {markers}")
+    print(f"unrouted nets: {unrouted}")
+    if unrouted:
+        fail(f"{unrouted} signal nets have no wire")
     if markers:
         missed.add("route_drc")
 
@@ -75,7 +84,7 @@ def main():
 
     if failures:
         sys.exit(1)
-    print("check_route: routed slack and markers are as listed")
+    print("check_route: routed slack and markers are as listed, and every net is routed")
 
 
 if __name__ == "__main__":
