@@ -104,3 +104,13 @@ Runs
      - 0
      - 118,928
      - 46,219
+   * - whole shift run (``signoff_whole.rst``)
+     - 5900f7e
+     - SIGNOFF PASS
+     - +16 (func SS)
+     - 0
+     - +5 (func FF)
+     - 0
+     - 0
+     - 118,928
+     - 46,219

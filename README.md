@@ -11,32 +11,38 @@ macros and full scan in 16 chains.
 
 ![Routed layout, signal layers M2 to M4 and macros](doc/layout.png)
 
-The picture is made by `make picture` from the routed design of commit 3fc4aaa.
+The picture is made by `make picture` from the routed design of commit 5900f7e.
 
-The block is **not signed off**. The table gives the targets against the
-latest measured figures, each with the run and commit that made it. Open items
-are listed in `signoff/pending`.
+The block is **not signed off**. The shift workload passes the whole sign-off run. The function workload's whole run failed only its sdc check, on scan-pin budgets that the configuration did not state. The configuration now states them (b513ceb), and the function workload has not had a whole run since. The table gives the targets
+against the latest figures, each with the run and commit that made it. Open
+items are listed in `signoff/pending`, and the sign-off runs are recorded in
+`runs/signoff_whole.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | sign-off `slack` passed all 33 items in func and shift at SS and FF (layout of 5d5b8ac); flow +18.6 ps at func SS | sign-off on 5d5b8ac; flow at 3fc4aaa |
-| Hold at SS and FF, both modes, 8 ps | slack >= 0 | sign-off `slack` passed (5d5b8ac); flow worst +4.6 ps (func FF) | as above |
-| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | bench at b518f98 |
-| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 102,297 synthesized, 119,319 standard cells routed | 3fc4aaa |
-| Placed timing at SS, ideal clocks | within 5 % (-48 ps) | WNS -21.7 ps, TNS -104 ps | flow at 3fc4aaa |
-| Utilization at the floorplan | 62 % | 62.7 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, 3fc4aaa |
-| Skew, core domain in func / each shift group | <= 60 ps | 29.1 / 26.8 (rise) and 19.3 (fall) ps at SS | `make skew`, 3fc4aaa |
-| SLVT share | <= 32 % of cells | 10.3 % | `make check-targets`, 3fc4aaa |
-| Hold buffers | < 7 % of cell area | 2.74 % | `make check-targets`, 3fc4aaa |
-| Scan chains | 16, within two flops | 1,715 to 1,717 flops; shift simulation through all 16 passes | `make check-chains`, `make scan-shift` (c035e1a layout) |
-| Routing | no overflow, no marker | overflow 0, router markers 0 | flow, 3fc4aaa |
-| Static IR drop, both workloads | <= 2.4 % per rail | func: 6.35 % VDD, 6.15 % VSS at 62.8 mW, fed at the M8 pins rather than the bumps (estimate, missed); shift: not run | sign-off power and ir, layout of c035e1a |
-| Testbench, coverage, mutants | pass, 90 %, 26/30 and 14/20 | 12 runs pass; 100 % lines and branches; 26/30 and 18/20 | sign-off at b518f98 and c035e1a |
-| Equivalence, LVS | pass | sign-off `equiv` and `lvs` passed (5d5b8ac); `make equivalence` proves the routed netlist of c035e1a equal to the RTL | as named |
+| Sign-off verdict, function workload | SIGNOFF PASS | SIGNOFF FAIL, sdc only (scan pins had no stated budget in func) | sign-off, layout of 5900f7e, configuration of 3ded469 |
+| Sign-off verdict, shift workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, layout of 5900f7e, configuration of 5009699 |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16 ps func SS, +187 func FF, +63 shift SS, +222 shift FF; TNS 0 | sign-off `slack`, layout of 5900f7e |
+| Hold at SS and FF, both modes | slack >= 0 | +21 ps func SS, +5 func FF, +21 shift SS, +8 shift FF | as above |
+| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | sign-off `goals`, 3ded469 |
+| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 102,277 synthesized, 118,928 standard cells routed | sign-off `size` and `placement`, 5900f7e |
+| Placed timing at SS, ideal clocks | within 5 % (-48 ps) | WNS -23.4 ps, TNS -152 ps | flow at 5900f7e |
+| Utilization at the floorplan | 62 % | 62.7 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, 5900f7e |
+| Skew, core domain in func / each shift group | <= 60 ps | 25.6 / 21.6 (rise) and 19.4 (fall) ps at SS; 20.9 / 23.6 and 16.8 at FF | `make skew`, 5900f7e |
+| SLVT share | <= 32 % of cells | 10.9 % | `make check-targets`, 5900f7e |
+| Hold buffers | < 7 % of cell area | 2.95 % | `make check-targets`, 5900f7e |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops, groups of 13,724 and 13,731 | `make check-chains`, 5900f7e; `make scan-shift` on the layout of c035e1a |
+| Routing | no overflow, no marker | overflow 0, router markers 0, sign-off `routing` and `drc` pass | flow and sign-off, 5900f7e |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.98 % VSS at 38.8 mW (estimates, SRAM power from the specification's figures) | sign-off `power` and `ir`, 5900f7e |
+| SRAM power in the IR runs | 3.0 / 1.5 / 0.1 mW each | every macro at or above its figure in both workloads | `make macro-power`, 5900f7e |
+| Testbench, coverage, mutants | pass, 90 %, 85 % and 70 % | 12 runs pass; 100 % lines and branches; 28/30 and 20/20 | sign-off, 3ded469 |
+| Equivalence, LVS | pass | sign-off `equiv`, `rtl` and `lvs` pass; `make equivalence` proves the routed netlist equal to the RTL | sign-off and flow, 5900f7e |
 
 Timing of paths through the SRAMs rests on their typical-only Liberty view,
-derated by 10 %, so those figures are estimates. The flow's own figures are
-taken with the same SDC and extracted wires, and are not sign-off figures.
+derated by 10 %, so those figures are estimates, as are the power and IR
+figures, whose SRAM power comes from the specification's figures. The flow's
+own figures are taken with the same SDC and extracted wires, and are not
+sign-off figures. The RTL is frozen at commit 3fc4aaa.
 
 ## Layout of the repository
 
