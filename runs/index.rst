@@ -114,3 +114,13 @@ Runs
      - 0
      - 118,928
      - 46,219
+   * - second whole function run (``signoff_whole.rst``)
+     - 5900f7e
+     - SIGNOFF PASS
+     - +16 (func SS)
+     - 0
+     - +5 (func FF)
+     - 0
+     - 0
+     - 118,928
+     - 46,219

@@ -131,3 +131,17 @@ to each 256x128 and 0.03 mW to each 256x32:
 (five of twenty rows; the least active of each kind sets ``macro_mw``). Power
 and IR figures are estimates, because the SRAMs' power comes from their
 typical-only Liberty view and the specification's figures.
+
+The function workload was run whole again on the same layout with the
+configuration of 5009699 (``-D workload=func --record -j 12``)::
+
+   PASS  electrical   13 of 13 items passed, 935 s
+   PASS  slack        33 of 33 items passed, 948 s
+   PASS  ir           2 of 2 items passed, 2524 s
+   PASS  drc          3 of 3 items passed, 2921 s
+   PASS  clocks       13 of 13 items passed, 4073 s
+   PASS  sdc          22 of 22 items passed, 4074 s
+   SIGNOFF PASS platypus_pal-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first function run's, since layout and workload are the
+same (``runs/signoff.csv``).

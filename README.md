@@ -13,14 +13,14 @@ macros and full scan in 16 chains.
 
 The picture is made by `make picture` from the routed design of commit 5900f7e.
 
-The block is **not signed off**. The shift workload passes the whole sign-off run. The function workload's whole run failed only its sdc check, on scan-pin budgets that the configuration did not state. The configuration now states them (b513ceb), and the function workload has not had a whole run since. The table gives the targets
+The block is **signed off**: both workloads pass the whole sign-off run (SIGNOFF PASS) on the layout of 5900f7e. It is not yet a release, and the figures that touch the SRAMs are estimates. The table gives the targets
 against the latest figures, each with the run and commit that made it. Open
 items are listed in `signoff/pending`, and the sign-off runs are recorded in
 `runs/signoff_whole.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, function workload | SIGNOFF PASS | SIGNOFF FAIL, sdc only (scan pins had no stated budget in func) | sign-off, layout of 5900f7e, configuration of 3ded469 |
+| Sign-off verdict, function workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, layout of 5900f7e, configuration of 5009699 |
 | Sign-off verdict, shift workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, layout of 5900f7e, configuration of 5009699 |
 | Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16 ps func SS, +187 func FF, +63 shift SS, +222 shift FF; TNS 0 | sign-off `slack`, layout of 5900f7e |
 | Hold at SS and FF, both modes | slack >= 0 | +21 ps func SS, +5 func FF, +21 shift SS, +8 shift FF | as above |
