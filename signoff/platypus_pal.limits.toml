@@ -67,3 +67,8 @@ top_supply_layer = "M9"
 figure = "unit_cycles_times_lanes"
 value = "bench_unit_cycles * bench_lanes"
 max = 1120
+
+# outline at 62 % utilization of the frozen netlist's cells, taps and macros
+[[goal]]
+figure = "die_area_um2"
+max = 72700

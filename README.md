@@ -27,6 +27,7 @@ items are listed in `signoff/pending`, and the sign-off runs are recorded in
 | Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | sign-off `goals`, 3ded469 |
 | Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 102,277 synthesized, 118,928 standard cells routed | sign-off `size` and `placement`, 5900f7e |
 | Placed timing at SS, ideal clocks | within 5 % (-48 ps) | WNS -23.4 ps, TNS -152 ps | flow at 5900f7e |
+| Die area (outline) | at most 72,700 um2 | 72,055.7 um2 | sign-off `goals`, 5900f7e |
 | Utilization at the floorplan | 62 % | 62.7 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, 5900f7e |
 | Skew, core domain in func / each shift group | <= 60 ps | 25.6 / 21.6 (rise) and 19.4 (fall) ps at SS; 20.9 / 23.6 and 16.8 at FF | `make skew`, 5900f7e |
 | SLVT share | <= 32 % of cells | 10.9 % | `make check-targets`, 5900f7e |
