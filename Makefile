@@ -167,15 +167,18 @@ check-route: $(RESULTS)/eco.odb
 		echo "tests/cases/route_summary_unrouted.rpt passed but must fail"; exit 1; \
 	else echo "tests/cases/route_summary_unrouted.rpt fails as it should: $$(grep FAIL $(LOGS)/route_unrouted_case.log | head -1)"; fi
 
-# SLVT share and hold-buffer area of the routed design, and a bad case that must fail
+# SLVT share and hold-buffer area of the routed design against the scan netlist's layout, and two
+# bad cases that must fail: SLVT-heavy cells, and added buffers that hold repair did not name
 TARGET_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 check-targets: $(RESULTS)/eco.odb
-	python3 scripts/check_targets.py $(RESULTS)/final.def signoff/pending $(TARGET_LEFS)
-	@if python3 scripts/check_targets.py tests/cases/targets_slvt_heavy.def tests/cases/route_pending_empty.txt \
-		$(TARGET_LEFS) > $(LOGS)/targets_case.log 2>&1; then \
-		echo "tests/cases/targets_slvt_heavy.def passed but must fail"; exit 1; \
-	else echo "tests/cases/targets_slvt_heavy.def fails as it should: $$(grep FAIL $(LOGS)/targets_case.log | head -1)"; fi
+	python3 scripts/check_targets.py $(RESULTS)/final.def $(RESULTS)/scan.def signoff/pending $(TARGET_LEFS)
+	@if python3 scripts/check_targets.py tests/cases/targets_slvt_heavy.def tests/cases/targets_slvt_heavy.def \
+		tests/cases/route_pending_empty.txt $(TARGET_LEFS) > $(LOGS)/targets_case.log 2>&1; then \
+		$(call must_fail,tests/cases/targets_slvt_heavy.def,$(LOGS)/targets_case.log,FAIL slvt_share)
+	@if python3 scripts/check_targets.py tests/cases/targets_hold_heavy.def tests/cases/targets_hold_reference.def \
+		tests/cases/route_pending_empty.txt $(TARGET_LEFS) > $(LOGS)/targets_hold_case.log 2>&1; then \
+		$(call must_fail,tests/cases/targets_hold_heavy.def,$(LOGS)/targets_hold_case.log,FAIL hold_buffer_area)
 
 # the checks below read the results as they are and build nothing; their files go to CHECKS
 CHECKS ?= $(BUILD)/checks
@@ -260,8 +263,15 @@ x-check:
 		|| { grep -h "FAIL\|rror" $(X_CHECK)/sim.log | head -20; echo "FAIL x-check, see $(X_CHECK)/sim.log"; exit 1; }
 	@grep "^x_check: PASS" $(X_CHECK)/sim.log || { echo "FAIL x-check: no result in $(X_CHECK)/sim.log"; exit 1; }
 
+# skew of the routed trees at SS and FF, judged against the target, and a bad case that must fail
+SKEW_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(REPORTS)/route_clocks_$(mode)_$(corner).rpt))
+SKEW_CASE := tests/cases/skew_shift_fall_over.rpt
 skew: $(RESULTS)/eco.odb
+	@rm -f $(SKEW_REPORTS)
 	$(call clock_report,$(RESULTS)/final.def,$(RESULTS)/final.spef,route)
+	python3 scripts/check_skew.py $(SKEW_REPORTS)
+	@if python3 scripts/check_skew.py $(filter-out %shift_FF.rpt,$(SKEW_REPORTS)) $(SKEW_CASE) > $(LOGS)/skew_case.log 2>&1; then \
+		$(call must_fail,$(SKEW_CASE),$(LOGS)/skew_case.log,FAIL fall in shift at FF)
 
 early: $(RESULTS)/place.odb
 	signoff run signoff/platypus_pal.toml --early $(RESULTS)/place.def --out $(BUILD)/signoff-early

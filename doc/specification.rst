@@ -464,6 +464,21 @@ Budgets
 For IR analysis an active 256x128 macro counts 3.0 mW, a 256x32 1.5 mW and an
 idle macro 0.1 mW.
 
+The outline is held to at most 72,700 um2 of die area, the 2:1 outline at 62 %
+utilization of the frozen netlist's cells, taps and macros.
+
+Skew is judged on each register's clock arrival taken midway between its early
+and late arrival, as the spread over the group, at SS and at FF on the routed
+layout with extracted wires. The derated spread (latest late arrival less the
+earliest early arrival) is reported beside it and not judged, because it
+charges the 5 % derate on the shared part of the tree, which the timing checks
+take out again by common-path pessimism removal.
+
+Hold-buffer area counts every buffer and delay cell that a repair adds on a
+data net after scan insertion, found by comparing the routed layout with the
+scan netlist's, whatever the stage or the name. Buffers of setup repair are
+counted as well, so the figure is an upper bound.
+
 RTL freeze
 ----------
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: check_targets.py DEF PENDING LEF..."""
+"""usage: check_targets.py DEF REFERENCE_DEF PENDING LEF..."""
 import re
 import sys
 
@@ -28,20 +28,34 @@ def read_sizes(paths):
     return sizes
 
 
-def read_components(path):
+def read_design(path):
+    """components as (name, master), and the clock nets' drivers"""
     components = []
-    inside = False
+    clock_drivers = set()
+    section = None
+    net_text = ""
+    seen = set()
     with open(path) as design:
         for line in design:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                return components
-            elif inside:
+            if line.startswith(("COMPONENTS", "NETS")):
+                section = line.split()[0]
+                seen.add(section)
+            elif line.startswith("END COMPONENTS") or line.startswith("END NETS"):
+                section = None
+            elif section == "COMPONENTS":
                 match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
                 if match:
                     components.append(match.groups())
-    sys.exit(f"FAIL {path}: no COMPONENTS section")
+            elif section == "NETS":
+                net_text += line
+                if line.rstrip().endswith(";"):
+                    if "+ USE CLOCK" in net_text:
+                        clock_drivers.update(re.findall(r"\(\s*(\S+)\s+(?:Y|GCLK)\s*\)", net_text))
+                    net_text = ""
+    for section in ("COMPONENTS", "NETS"):
+        if section not in seen:
+            sys.exit(f"FAIL {path}: no {section} section")
+    return components, clock_drivers
 
 
 def read_pending(path):
@@ -49,22 +63,32 @@ def read_pending(path):
         return {line.split()[0] for line in pending if line.split() and ":" not in line.split()[0]}
 
 
-# hold buffers are the ones that hold repair names hold*, at any level of the hierarchy
-def is_hold_buffer(name):
+# buffers and delay cells that a repair added after scan insertion, on data nets; every hold
+# buffer is one of them, whatever its name, and so are setup repair's buffers, so the count is an
+# upper bound on the hold buffers
+def is_added_buffer(name, master, reference, clock_drivers):
+    return master.startswith(("BUF", "HB")) and name not in reference and name not in clock_drivers
+
+
+def is_named_hold_buffer(name):
     return re.match(r"hold\d+$", name.split(".")[-1].lstrip("\\")) is not None
 
 
 def main():
-    if len(sys.argv) < 4:
+    if len(sys.argv) < 5:
         sys.exit(__doc__)
-    sizes = read_sizes(sys.argv[3:])
-    pending = read_pending(sys.argv[2])
+    sizes = read_sizes(sys.argv[4:])
+    pending = read_pending(sys.argv[3])
+    reference = {name for name, master in read_design(sys.argv[2])[0]}
+    components, clock_drivers = read_design(sys.argv[1])
 
     cells = 0
     slvt = 0
     cell_area = 0.0
-    hold_area = 0.0
-    for name, master in read_components(sys.argv[1]):
+    added_area = 0.0
+    added_count = 0
+    named_area = 0.0
+    for name, master in components:
         if master not in sizes:
             sys.exit(f"FAIL no LEF size for {master}")
         if master.startswith(PHYSICAL) or master.startswith("fakeram"):
@@ -73,16 +97,21 @@ def main():
         cell_area += sizes[master]
         if master.endswith("_SL"):
             slvt += 1
-        if is_hold_buffer(name):
-            hold_area += sizes[master]
+        if is_added_buffer(name, master, reference, clock_drivers):
+            added_area += sizes[master]
+            added_count += 1
+        if is_named_hold_buffer(name):
+            named_area += sizes[master]
     if cells == 0:
         sys.exit("FAIL no standard cells found")
 
     slvt_pct = 100.0 * slvt / cells
-    hold_pct = 100.0 * hold_area / cell_area
+    hold_pct = 100.0 * added_area / cell_area
+    named_pct = 100.0 * named_area / cell_area
     print(f"cells {cells}, cell area {cell_area:.1f} um2")
     print(f"slvt_share {slvt_pct:.1f} % of cells (limit {SLVT_LIMIT_PCT:g} %)")
-    print(f"hold_buffer_area {hold_pct:.2f} % of cell area, {hold_area:.1f} um2 (limit under {HOLD_LIMIT_PCT:g} %)")
+    print(f"hold_buffer_area {hold_pct:.2f} % of cell area: {added_count} buffers added on data nets after scan insertion, "
+          f"{added_area:.1f} um2 (limit under {HOLD_LIMIT_PCT:g} %); those named by hold repair {named_pct:.2f} %")
 
     failed = False
     for key, missed in (("slvt_share", slvt_pct > SLVT_LIMIT_PCT), ("hold_buffer_area", hold_pct >= HOLD_LIMIT_PCT)):

@@ -7,4 +7,6 @@ COMPONENTS 4 ;
     - u_c NAND2xp5_ASAP7_75t_SL + PLACED ( 2000 0 ) N ;
     - hold1 BUFx2_ASAP7_75t_R + PLACED ( 3000 0 ) N ;
 END COMPONENTS
+NETS 0 ;
+END NETS
 END DESIGN
