@@ -311,7 +311,10 @@ The register port runs on ``ctrl_clk`` with a four-phase handshake:
 #. The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``. They stay stable while ``reg_req`` is high.
 #. The block performs the access in the core register bank and raises
-   ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+   ``reg_ack``. ``reg_rdata`` is valid while ``reg_ack`` is high. For a read
+   it is the register's value. For a write it is the value that the address
+   held before the write, because the bank is read in the core cycle in which
+   the write lands.
 #. The master drops ``reg_req``.
 #. The block drops ``reg_ack``. The master may raise ``reg_req`` again in the
    cycle after it sees ``reg_ack`` low.

@@ -464,14 +464,37 @@ module platypus_pal_tb;
   int reg_retries = 0;
   int reg_accesses = 0;
   int reg_linger = 0;
+  int reg_changes [256];
+
+  // the pending flag and the unit count can move in the access cycle, so their write acknowledge is not checked
+  function automatic bit old_value_checked(logic [7:0] addr);
+    return addr != ADDR_STATUS && addr != ADDR_COMMIT;
+  endfunction
+
+  // a write acknowledges with the value held before it, or with the reset value when a core reset came first
+  task automatic check_old_value(logic [7:0] addr, logic [31:0] held, logic [31:0] got, bit overlapped,
+                                 bit repeated);
+    logic [31:0] stored;
+    stored = model.read(addr);
+    if (got == held) begin
+      if (!overlapped && !repeated && held != stored) reg_changes[addr]++;
+    end else if (!(overlapped && got == field_value(reset_values(), addr)) && !(repeated && got == stored)) begin
+      fail($sformatf("register: write of %h to address %h acknowledged with %h, the old value is %h", stored, addr,
+                     got, held));
+    end
+  endtask
 
   // a control reset during the transfer makes the master drop the request and repeat it
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit overlapped);
     int core_mark, ctrl_mark, cycles;
-    bit done;
+    bit done, known, repeated;
+    logic [31:0] held;
     rdata = '0;
     done = 0;
+    held = model.read(addr);
+    known = !reg_uncertain[addr];
+    repeated = 0;
     core_mark = core_falls;
     overlapped = !core_rst_n;
     while (!done) begin
@@ -495,6 +518,7 @@ module platypus_pal_tb;
         reg_req <= 1'b0;
         wait (ctrl_rst_n);
         reg_retries++;
+        repeated = 1;
         continue;
       end
       if (!reg_ack) begin
@@ -503,7 +527,13 @@ module platypus_pal_tb;
         break;
       end
       rdata = reg_rdata;
-      if (reg_linger > 0) repeat (linger_rng.below(reg_linger + 1)) @(posedge ctrl_clk);
+      if (reg_linger > 0)
+        repeat (linger_rng.below(reg_linger + 1)) begin
+          @(posedge ctrl_clk);
+          if (reg_ack && ctrl_falls == ctrl_mark && reg_rdata != rdata)
+            fail($sformatf("register: reg_rdata of address %h changed from %h to %h while reg_ack is high", addr,
+                           rdata, reg_rdata));
+        end
       reg_req <= 1'b0;
       cycles = 0;
       do begin
@@ -517,6 +547,7 @@ module platypus_pal_tb;
     if (core_falls != core_mark || !core_rst_n) overlapped = 1;
     if (write && done) begin
       model.write(addr, wdata);
+      if (known && old_value_checked(addr)) check_old_value(addr, held, rdata, overlapped, repeated);
       reg_uncertain[addr] = overlapped;
     end
     reg_accesses++;
@@ -875,9 +906,11 @@ module platypus_pal_tb;
     reg_expect(8'h80);
     reg_expect(8'hFF);
 
-    // read-back of every read-write register
+    // read-back of every read-write register, first with every bit inverted
     addresses = '{8'h03, 8'h04, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D,
                   8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15};
+    foreach (addresses[i]) reg_set(addresses[i], ~model.read(addresses[i]));
+    foreach (addresses[i]) reg_expect(addresses[i]);
     foreach (addresses[i]) reg_set(addresses[i], content_rng.next());
     foreach (addresses[i]) reg_expect(addresses[i]);
     reg_set(ADDR_IDENTITY, 32'hFFFF_FFFF);
@@ -933,6 +966,8 @@ module platypus_pal_tb;
     foreach (addresses[i]) reg_set(addresses[i], values[i]);
     reg_set(ADDR_COMMIT, 32'h0000_0001);
     reg_expect(ADDR_COMMIT);
+    if (model.locked || !model.palette_held || model.palette_raw[0].data != s.descriptor(0))
+      fail("registers: the commit was requested without CTU 45's unit 0 descriptor held for framing");
     pixel_hold = 0;
     while (!model.locked) @(posedge core_clk);
     reg_expect(ADDR_COMMIT);
@@ -960,6 +995,9 @@ module platypus_pal_tb;
     drain(20000);
     reg_expect(ADDR_STATUS);
     expect_units("registers", 24);
+    foreach (addresses[i])
+      if (reg_changes[addresses[i]] == 0)
+        fail($sformatf("registers: no write changed address %h with its old value checked", addresses[i]));
     if (model.pixel_ctus_dropped != 1 || model.palette_units_dropped != 1)
       fail($sformatf("registers: framing dropped %0d pixel CTUs and %0d palette units, 1 and 1 intended",
                      model.pixel_ctus_dropped, model.palette_units_dropped));
@@ -1061,6 +1099,7 @@ module platypus_pal_tb;
     linger_rng = new(seed + 6);
     model = new();
     foreach (reg_uncertain[a]) reg_uncertain[a] = 0;
+    foreach (reg_changes[a]) reg_changes[a] = 0;
     $display("test %s seed %0d core period %0.3f ns", test, seed, core_period);
 
     if (self_check() != 0) fail("model self-check");
