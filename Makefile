@@ -24,7 +24,7 @@ LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
 .PHONY: all synth floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
-	check-floorplan layout-checks power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff check-route check-targets
+	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -120,8 +120,8 @@ $(RESULTS)/route.spef: | $(RESULTS)/route.odb
 	$(route_copies)
 
 # repairs on the routed layout when a margin is missed, else a copy of it; the margins are in ps
-export ECO_SETUP_MARGIN ?= 0
-export ECO_HOLD_MARGIN ?= 0
+export ECO_SETUP_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= 12
 ECO_INPUTS := $(RESULTS)/route.odb $(RESULTS)/route.spef $(STAGE_INPUTS) flow/eco.tcl
 $(RESULTS)/eco.sha256: FORCE $(RESULTS)/route.odb $(RESULTS)/route.spef
 	$(call input_hash,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(NUM_CORES))
@@ -273,6 +273,24 @@ skew: $(RESULTS)/eco.odb
 	@if python3 scripts/check_skew.py $(filter-out %shift_FF.rpt,$(SKEW_REPORTS)) $(SKEW_CASE) > $(LOGS)/skew_case.log 2>&1; then \
 		$(call must_fail,$(SKEW_CASE),$(LOGS)/skew_case.log,FAIL fall in shift at FF)
 
+# the block's own margins for the chip's flat timing, on internal paths of the routed layout, with
+# port paths listed beside them, and a bad case that must fail
+BLOCK_SETUP_MARGIN := 10
+BLOCK_HOLD_MARGIN := 10
+MARGIN_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(REPORTS)/route_margins_$(mode)_$(corner).rpt))
+MARGIN_CASE := tests/cases/margins_shift_FF_hold_short.rpt
+margins: $(RESULTS)/eco.odb
+	@rm -f $(MARGIN_REPORTS)
+	@for mode in func shift; do for corner in $(CORNERS); do \
+		FLOW_HOME=$(FLOW_HOME) DEF=$(RESULTS)/final.def SPEF=$(RESULTS)/final.spef MODE=$$mode CORNER=$$corner \
+		SDC=$(abspath constraints/$$mode.sdc) REPORT=$(REPORTS)/route_margins_$${mode}_$$corner.rpt \
+		$(call layout,scripts/margin_paths.tcl,$(LOGS)/route_margins_$${mode}_$$corner.log) || exit 1; \
+		done; done
+	python3 scripts/check_margins.py $(BLOCK_SETUP_MARGIN) $(BLOCK_HOLD_MARGIN) $(MARGIN_REPORTS)
+	@if python3 scripts/check_margins.py $(BLOCK_SETUP_MARGIN) $(BLOCK_HOLD_MARGIN) \
+		$(filter-out %shift_FF.rpt,$(MARGIN_REPORTS)) $(MARGIN_CASE) > $(LOGS)/margins_case.log 2>&1; then \
+		$(call must_fail,$(MARGIN_CASE),$(LOGS)/margins_case.log,FAIL hold in shift at FF)
+
 early: $(RESULTS)/place.odb
 	signoff run signoff/platypus_pal.toml --early $(RESULTS)/place.def --out $(BUILD)/signoff-early
 
@@ -323,12 +341,32 @@ function:
 	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
 # continuous integration: function, the flow through detailed routing, its checks and equivalence
-ci: function check-floorplan early check-chains check-route check-targets layout-checks equivalence
+ci: function check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check equivalence
 
-# every check of the sign-off command, for each workload
-signoff: $(RESULTS)/final.gds check-floorplan check-chains check-route check-targets
-	signoff run signoff/platypus_pal.toml -D workload=func --out $(BUILD)/signoff-func
-	signoff run signoff/platypus_pal.toml -D workload=shift --out $(BUILD)/signoff-shift
+# the whole sign-off run of each workload
+signoff-func signoff-shift: signoff-%: $(RESULTS)/final.gds
+	signoff run signoff/platypus_pal.toml -D workload=$* -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-$*
+
+# both whole runs, then every project check that stands for a target or a requirement, each ending
+# in one line; a check's figure is the last line of its log that matches its pattern
+SIGNOFF_THREADS ?= 12
+SIGNOFF_STEPS := signoff-func=^SIGNOFF signoff-shift=^SIGNOFF check-floorplan=^utilization \
+	check-chains=^chains check-route=^check_route: check-targets=^hold_buffer_area skew=^check_skew: \
+	margins=^check_margins: scan-shift=^scan_shift:.PASS x-check=^x_check:.PASS macro-power=^macro_power: \
+	equivalence=equals.the.RTL equivalence-case=fails.as.it.should
+signoff: $(RESULTS)/final.gds
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/signoff_summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+		name=$${step%%=*}; pattern=$${step#*=}; log=$(LOGS)/signoff_$$name.log; \
+		echo "make $$name, log in $$log"; \
+		if $(MAKE) --no-print-directory $$name > $$log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+		figure=$$(grep -h "$$pattern" $$log | tail -1 | cut -c1-200); \
+		[ -n "$$figure" ] || { [ $$verdict = pass ] && verdict=FAIL; figure="no line matching $$pattern"; }; \
+		echo "$$verdict $$name: $$figure" >> $(LOGS)/signoff_summary.txt; \
+	done
+	@cat $(LOGS)/signoff_summary.txt
+	@! grep -q "^FAIL" $(LOGS)/signoff_summary.txt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS) $(REPORTS) $(LOGS)

@@ -479,6 +479,24 @@ data net after scan insertion, found by comparing the routed layout with the
 scan netlist's, whatever the stage or the name. Buffers of setup repair are
 counted as well, so the figure is an upper bound.
 
+Margins for the chip
+~~~~~~~~~~~~~~~~~~~~
+
+The chip times its eight instances flat. Common-path removal takes the chip's
+own tree out of a path inside an instance, but the clock slew at the block's
+port, the chip's extraction around the block edge and the flat netlist's delay
+calculation still move such paths. Flat timing of a top on this kit is known to
+read hold inside a block 4 to 6 ps worse than the block timed alone. The flow's
+own timing and sign-off's also differ by 1 to 2 ps on the routed layout. The
+block therefore keeps 10 ps of hold on internal paths at SS and FF in both
+modes, and 10 ps of setup at SS, which covers the same shifts on the setup
+side. The ECO stage repairs to 12 ps of hold in the flow's timing so that
+sign-off reads at least 10.
+
+Port paths are listed beside the internal ones but not held to the margin.
+Their figures rest on the port budgets above, and at the chip the neighbours'
+real paths replace those budgets.
+
 RTL freeze
 ----------
 
