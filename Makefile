@@ -345,7 +345,7 @@ ci: function check-floorplan early check-chains check-route check-targets skew m
 
 # the whole sign-off run of each workload
 signoff-func signoff-shift: signoff-%: $(RESULTS)/final.gds
-	signoff run signoff/platypus_pal.toml -D workload=$* -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-$*
+	signoff run signoff/platypus_pal.toml -D workload=$* -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff-$*
 
 # both whole runs, then every project check that stands for a target or a requirement, each ending
 # in one line; a check's figure is the last line of its log that matches its pattern

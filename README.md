@@ -64,17 +64,22 @@ sign-off figures. The RTL is frozen at commit 3fc4aaa.
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the flow at full size through detailed
 routing and the ECO stage, the early sign-off on the placed design, the
-project's floorplan, chain, routed-slack and target checks, and the equivalence
-of the final netlist to the RTL. `.ci/run` calls it.
+project's floorplan, chain, routed-slack, target, skew and margin checks, the
+four-state reset check, and the equivalence of the final netlist to the RTL.
+`.ci/run` calls it.
 
-`make gds` rebuilds every layout stage from the committed files, and `make
-signoff` runs the whole sign-off for both workloads. Results go to `build/`
-(or `BUILD=...`), and a stage reruns only when the content of its inputs
-changes. Checks that CI leaves out, for their run time: `make scan-shift`
-(every chain shifted on the routed netlist), `make x-check` (no control output
-unknown after reset, four-state), `make equivalence-case` and
-`make equivalence-gate-case` (damaged netlists that must fail), and
-`make macro-power` (each SRAM's power in the sign-off runs).
+`make gds` rebuilds every layout stage from the committed files. `make signoff`
+builds the GDS, runs the whole sign-off for both workloads, then every project
+check that stands for a target or a requirement (`check-floorplan`,
+`check-chains`, `check-route`, `check-targets`, `skew`, `margins`,
+`scan-shift`, `x-check`, `macro-power`, `equivalence`, `equivalence-case`), and
+ends with one line for each in `build/logs/signoff_summary.txt`, failing if any
+fails. Results go to `build/` (or `BUILD=...`), and a stage reruns only when
+the content of its inputs changes. CI leaves out, for their run time, the
+whole sign-off runs and the checks that read them (`macro-power`), the chain
+shift simulation on the routed netlist (`scan-shift`), and the damaged netlists
+that the equivalence checker must reject (`equivalence-case`,
+`equivalence-gate-case`).
 
 The project needs the installed sign-off command `signoff`, Verilator, OpenROAD
 and KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
