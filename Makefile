@@ -204,9 +204,9 @@ equivalence:
 	TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
 		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence $(RESULTS)/final.v $(RTL_FILES)
 
-# copies of the routed netlist that must not pass: one with the buffer of an output port turned
-# into an inverter, which must be proved different (exit 1), and one with a gate deep in the logic
-# changed, where the search ends without an answer (exit 2) and the case stays on the pending list
+# copies of the routed netlist that must be proved different (exit 1): one with the buffer of an
+# output port turned into an inverter, and one with an AND2x2 in the data cone of the tile loader's
+# pixel_ready flop turned into an OR2x2
 equivalence-case:
 	$(call need_files,$(RESULTS)/final.v $(RTL_FILES))
 	@mkdir -p $(CHECKS_DIR)/cases
@@ -221,7 +221,7 @@ equivalence-case:
 equivalence-gate-case:
 	$(call need_files,$(RESULTS)/final.v $(RTL_FILES))
 	@mkdir -p $(CHECKS_DIR)/cases
-	python3 scripts/damage.py gate $(RESULTS)/final.v $(CHECKS_DIR)/cases/final_gate.v
+	python3 scripts/damage.py gate $(RESULTS)/final.v u_tile_loader.pixel_ready $(CHECKS_DIR)/cases/final_gate.v
 	@status=0; TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
 		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence_gate $(CHECKS_DIR)/cases/final_gate.v $(RTL_FILES) \
 		> $(CHECKS_DIR)/equivalence_gate.log 2>&1 || status=$$?; \
@@ -353,7 +353,8 @@ SIGNOFF_THREADS ?= 12
 SIGNOFF_STEPS := signoff-func=^SIGNOFF signoff-shift=^SIGNOFF check-floorplan=^utilization \
 	check-chains=^chains check-route=^check_route: check-targets=^hold_buffer_area skew=^check_skew: \
 	margins=^check_margins: scan-shift=^scan_shift:.PASS x-check=^x_check:.PASS macro-power=^macro_power: \
-	equivalence=equals.the.RTL equivalence-case=fails.as.it.should
+	equivalence=equals.the.RTL equivalence-case=fails.as.it.should \
+	equivalence-gate-case=fails.as.it.should
 signoff: $(RESULTS)/final.gds
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/signoff_summary.txt

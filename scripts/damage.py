@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Usage: damage.py gate NETLIST.v OUT.v
+"""Usage: damage.py gate NETLIST.v REGISTER OUT.v
        damage.py cut NETLIST.v CHAINS.txt OUT.v
        damage.py swap CHAINS.txt OUT.txt
        damage.py port NETLIST.v PORT OUT.v
 
 Writes a damaged copy for the checks' bad cases:
-  gate  the first AND2x2 becomes an OR2x2
+  gate  the first AND2x2 in the data cone of flop REGISTER, two cells or more from the flop
+        and with no input straight from an input port or its buffer, becomes an OR2x2
   cut   the scan input of the middle flop of chain 5 is tied low
   swap  the flops at positions 100 and 102 of chain 3 trade places in the description
   port  the buffer that drives output PORT becomes an inverter
@@ -16,16 +17,56 @@ import sys
 CUT_CHAIN = 5
 SWAP_CHAIN = 3
 SWAP_POSITIONS = ("100", "102")
+CELL_OUTPUTS = {"Y", "CON", "SN", "H", "L", "QN", "GCLK"}
+STOP_CELLS = ("SDFH", "DFF", "ICG", "fakeram")
 
 
-def gate(netlist, out):
+def instances(text):
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if match.group(1) not in ("module", "input", "output", "wire"):
+            yield match, re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3))
+
+
+def gate(netlist, register, out):
     text = open(netlist).read()
-    match = re.search(r"^(\s*)AND2x2_ASAP7_75t_(R|L|SL)(\s+\S+)", text, re.M)
-    if not match:
-        sys.exit(f"FAIL {netlist}: no AND2x2 cell")
-    replaced = f"{match.group(1)}OR2x2_ASAP7_75t_{match.group(2)}{match.group(3)}"
-    open(out, "w").write(text[:match.start()] + replaced + text[match.end():])
-    print(f"damage: {match.group(3).strip()} is now an OR2x2 in {out}")
+    cells = list(instances(text))
+    drivers = {net: index for index, (match, pins) in enumerate(cells)
+               for pin, net in pins if pin in CELL_OUTPUTS}
+    flops = [pins for match, pins in cells if match.group(2).lstrip("\\").startswith(register + "$")]
+    if len(flops) != 1:
+        sys.exit(f"FAIL {netlist}: {len(flops)} flops named {register}")
+
+    # data cone of the flop, in cells from its D pin
+    depth = {}
+    frontier = [(net, 0) for pin, net in flops[0] if pin == "D"]
+    while frontier:
+        net, level = frontier.pop()
+        index = drivers.get(net)
+        if index is None or cells[index][0].group(1).startswith(STOP_CELLS):
+            continue
+        if depth.get(index, level + 1) <= level:
+            continue
+        depth[index] = level
+        frontier += [(source, level + 1) for pin, source in cells[index][1] if pin not in CELL_OUTPUTS]
+
+    # logic on both sides of the change, so that it is neither at the flop nor at a port
+    ports = {word.strip() for words in re.findall(r"^\s*input\s+(?:\[[^]]*\]\s*)?([^;]+);", text, re.M)
+             for word in words.split(",")}
+
+    def near_port(net):
+        sources = [source for pin, source in cells[drivers[net]][1] if pin not in CELL_OUTPUTS] \
+            if net in drivers else []
+        return any(source.split("[")[0] in ports for source in [net] + sources)
+
+    picked = [index for index in sorted(depth) if depth[index] >= 2
+              and re.fullmatch(r"AND2x2_ASAP7_75t_(R|L|SL)", cells[index][0].group(1))
+              and not any(near_port(net) for pin, net in cells[index][1] if pin not in CELL_OUTPUTS)]
+    if not picked:
+        sys.exit(f"FAIL {netlist}: no AND2x2 in the data cone of {register}")
+    match = cells[picked[0]][0]
+    vt = match.group(1).rsplit("_", 1)[1]
+    open(out, "w").write(text[:match.start(1)] + f"OR2x2_ASAP7_75t_{vt}" + text[match.end(1):])
+    print(f"damage: {match.group(2)}, {depth[picked[0]]} cells before {register}, is now an OR2x2 in {out}")
 
 
 def chain_flops(chains, chain):
@@ -85,7 +126,7 @@ def port(netlist, name, out):
 
 def main():
     arguments = sys.argv[1:]
-    if arguments[:1] == ["gate"] and len(arguments) == 3:
+    if arguments[:1] == ["gate"] and len(arguments) == 4:
         gate(*arguments[1:])
     elif arguments[:1] == ["cut"] and len(arguments) == 4:
         cut(*arguments[1:])

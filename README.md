@@ -72,7 +72,8 @@ four-state reset check, and the equivalence of the final netlist to the RTL.
 builds the GDS, runs the whole sign-off for both workloads, then every project
 check that stands for a target or a requirement (`check-floorplan`,
 `check-chains`, `check-route`, `check-targets`, `skew`, `margins`,
-`scan-shift`, `x-check`, `macro-power`, `equivalence`, `equivalence-case`), and
+`scan-shift`, `x-check`, `macro-power`, `equivalence`, `equivalence-case`,
+`equivalence-gate-case`), and
 ends with one line for each in `build/logs/signoff_summary.txt`, failing if any
 fails. Results go to `build/` (or `BUILD=...`), and a stage reruns only when
 the content of its inputs changes. CI leaves out, for their run time, the
