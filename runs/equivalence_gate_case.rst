@@ -75,15 +75,12 @@ unit ends, and the differing points listed were again those of the packer.
 In the tile loader copy the OR2x2 clears ``loaded[0]`` whenever ``done_set`` is
 low, as it is from reset, so the error acts in the idle state and reaches the
 ``pixel_ready`` port without passing through storage that has no reset. The
-tile loader's registers also come ahead of the packer in the reference, and
-the listed points were then those of the damaged cone (``pixel_ready``,
+tile loader's registers also come ahead of the packer in the reference, and the
+listed points were then those of the damaged cone (``pixel_ready``,
 ``load_we``, ``load_set``, ``load_bank``, ``load_addr``, ``pixel_state``). The
-result lines were::
-
-   diagnosis: points that differ, with registers paired by name or behaviour (82): _11476_[0]:data, _11478_[0]:data, _11479_[0]:data, _11480_[0]:data and 78 more
-   diagnosis: suspect: _157645_ (OA332x1_ASAP7_75t_L) net _077234_
-   diagnosis: suspect: u_tile_loader.pixel_ready$_DFF_P_ (SDFHx1_ASAP7_75t_R) net at its data
-   Verdict: NOT-EQUIVALENT (exit 1)
+checker proved the copy different (exit 1), with 82 differing points under
+registers paired by name or behaviour, and named two suspects: the OA332x1
+``_157645_`` and the data pin of the ``pixel_ready`` flop.
 
 ``_157645_`` is the last cell before the ``pixel_ready`` flop, three cells
 after the changed gate on the same path.
@@ -105,5 +102,5 @@ Open
   still ends with no answer.
 * The suspect cell is downstream of the changed gate, and the report marks
   the suspects as unsure and the trace as incomplete.
-* The case was not run through ``make`` on the current build, and the checker
-  was not run on that netlist.
+* The runs above used the netlist of 5900f7e. ``make signoff`` runs the case on
+  the current build.
