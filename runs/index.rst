@@ -124,3 +124,33 @@ Runs
      - 0
      - 118,928
      - 46,219
+   * - hold margin ECO at 12 ps (``hold_margin.rst``)
+     - e99402f
+     - ECO, GDS
+     - +15.5 (flow, func SS)
+     - 0
+     - +13.6 (flow, func FF)
+     - 0
+     - 0
+     - 122,744
+     - 46,507
+   * - whole function run, outside the checkout (``hold_margin.rst``)
+     - layout of e99402f, configuration of d48dafc
+     - SIGNOFF PASS, lock not compared
+     - +14.6 (func SS)
+     - 0
+     - +12.5 (func FF)
+     - 0
+     - 0
+     - 122,744
+     - 46,507
+   * - equivalence gate case (``equivalence_gate_case.rst``)
+     - layout of 5900f7e, d71708f
+     - equivalence, three copies
+     -
+     -
+     -
+     -
+     -
+     -
+     -

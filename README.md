@@ -65,7 +65,8 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the flow at full size through detailed
 routing and the ECO stage, the early sign-off on the placed design, the
 project's floorplan, chain, routed-slack, target, skew and margin checks, the
-four-state reset check, and the equivalence of the final netlist to the RTL.
+four-state reset check, the shift of every chain on the routed netlist, and the
+equivalence of the final netlist to the RTL.
 `.ci/run` calls it.
 
 `make gds` rebuilds every layout stage from the committed files. `make signoff`
@@ -77,10 +78,9 @@ check that stands for a target or a requirement (`check-floorplan`,
 ends with one line for each in `build/logs/signoff_summary.txt`, failing if any
 fails. Results go to `build/` (or `BUILD=...`), and a stage reruns only when
 the content of its inputs changes. CI leaves out, for their run time, the
-whole sign-off runs and the checks that read them (`macro-power`), the chain
-shift simulation on the routed netlist (`scan-shift`), and the damaged netlists
-that the equivalence checker must reject (`equivalence-case`,
-`equivalence-gate-case`).
+whole sign-off runs and the check that reads them (`macro-power`), and the
+damaged netlists that the equivalence checker must reject (`equivalence-case`,
+`equivalence-gate-case`, about 10 minutes each).
 
 The project needs the installed sign-off command `signoff`, Verilator, OpenROAD
 and KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
