@@ -154,3 +154,13 @@ Runs
      -
      -
      -
+   * - ``make gds`` and ``make signoff``, fresh clone (``signoff_whole.rst``)
+     - d71708f, layout as at e99402f
+     - SIGNOFF PASS both workloads, every project check passes
+     - +14.6 (func SS)
+     - 0
+     - +12.5 (func FF)
+     - 0
+     - 0
+     - 122,744
+     - 46,507

@@ -6,20 +6,20 @@ platypus_pal-func,bench_shift_start_ns,18
 platypus_pal-func,bench_unit_cycles,520
 platypus_pal-func,bench_workload_end_ns,9302
 platypus_pal-func,bench_workload_start_ns,2372
-platypus_pal-func,cell_area_um2,20130.2
+platypus_pal-func,cell_area_um2,20417.9
 platypus_pal-func,core_area_um2,39666.5
 platypus_pal-func,die_area_um2,72055.7
 platypus_pal-func,excepted_endpoints,726
 platypus_pal-func,exceptions,14
-platypus_pal-func,hold_slack_ns,0.004867
+platypus_pal-func,hold_slack_ns,0.012506
 platypus_pal-func,max_delays_ns,5.952
 platypus_pal-func,period_ns,0.952
-platypus_pal-func,power_mw,108.066
-platypus_pal-func,setup_slack_ns,0.016132
+platypus_pal-func,power_mw,108.123
+platypus_pal-func,setup_slack_ns,0.014604
 platypus_pal-func,synth_cells,102277
 platypus_pal-func,timed_endpoints,113140
 platypus_pal-func,unit_cycles_times_lanes,1040
-platypus_pal-func,wire_length_um,1.11109e+06
+platypus_pal-func,wire_length_um,1.11376e+06
 platypus_pal-shift,bench_cycles,10822
 platypus_pal-shift,bench_lanes,2
 platypus_pal-shift,bench_shift_end_ns,2023
@@ -27,17 +27,17 @@ platypus_pal-shift,bench_shift_start_ns,18
 platypus_pal-shift,bench_unit_cycles,520
 platypus_pal-shift,bench_workload_end_ns,9302
 platypus_pal-shift,bench_workload_start_ns,2372
-platypus_pal-shift,cell_area_um2,20130.2
+platypus_pal-shift,cell_area_um2,20417.9
 platypus_pal-shift,core_area_um2,39666.5
 platypus_pal-shift,die_area_um2,72055.7
 platypus_pal-shift,excepted_endpoints,726
 platypus_pal-shift,exceptions,14
-platypus_pal-shift,hold_slack_ns,0.004867
+platypus_pal-shift,hold_slack_ns,0.012506
 platypus_pal-shift,max_delays_ns,5.952
 platypus_pal-shift,period_ns,0.952
-platypus_pal-shift,power_mw,38.7514
-platypus_pal-shift,setup_slack_ns,0.016132
+platypus_pal-shift,power_mw,39.2442
+platypus_pal-shift,setup_slack_ns,0.014604
 platypus_pal-shift,synth_cells,102277
 platypus_pal-shift,timed_endpoints,113140
 platypus_pal-shift,unit_cycles_times_lanes,1040
-platypus_pal-shift,wire_length_um,1.11109e+06
+platypus_pal-shift,wire_length_um,1.11376e+06

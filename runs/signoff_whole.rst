@@ -145,3 +145,48 @@ configuration of 5009699 (``-D workload=func --record -j 12``)::
 
 Its figures equal the first function run's, since layout and workload are the
 same (``runs/signoff.csv``).
+
+Layout of e99402f, one make signoff
+-----------------------------------
+
+With the hold margin of the ECO stage in place (``hold_margin.rst``), a fresh
+clone of d71708f next to the locked limits ran ``make gds`` (16 minutes from
+synthesis, 8 threads) and then ``make signoff`` (134 minutes, whole runs at
+``-j 12 --record``). The routed DEF equals, byte for byte, the one built from
+the cached stages. Both whole runs passed, with the lock compared::
+
+   SIGNOFF PASS platypus_pal-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS platypus_pal-shift: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and so did every project check that followed (``build/logs/signoff_summary.txt``)::
+
+   pass check-targets: hold_buffer_area 4.51 % of cell area: 11708 buffers added on data nets after scan insertion, 921.6 um2 (limit under 7 %); those named by hold repair 4.31 %
+   pass skew: check_skew: worst skew 25.5 ps, limit 60 ps
+   pass margins: check_margins: internal paths keep 10 ps of setup at SS and 10 ps of hold at SS and FF
+   pass scan-shift: scan_shift: PASS, 16 chains of 1715 to 1717 flops, 1917 shifts, 3225 comparisons
+   pass equivalence-gate-case: the damaged netlist fails as it should: not equivalent
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup slack (ps)
+     - +14.6
+     - +185
+     - +63
+     - +222
+   * - hold slack (ps)
+     - +30.9
+     - +12.5
+     - +30.9
+     - +13.5
+
+Power is 108.1 mW on the function workload and 39.2 mW on the shift workload.
+Static drop is 0.99 % on VDD and 1.65 % on VSS in func, 0.52 % and 0.99 % in
+shift, against 2.4 % (estimates, since SRAM power comes from the
+specification's figures). Mutants are 29 of 30 and 20 of 20; the survivor is
+mutant 7, shown in ``tb/README.rst`` to change no output.

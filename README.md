@@ -11,33 +11,35 @@ macros and full scan in 16 chains.
 
 ![Routed layout, signal layers M2 to M4 and macros](doc/layout.png)
 
-The picture is made by `make picture` from the routed design of commit 5900f7e.
+The picture is made by `make picture` from the routed design of commit e99402f.
 
-The block is **signed off**: both workloads pass the whole sign-off run (SIGNOFF PASS) on the layout of 5900f7e. It is not yet a release, and the figures that touch the SRAMs are estimates. The table gives the targets
+The block is **signed off**: both workloads pass the whole sign-off run (SIGNOFF PASS), and every project check passes, in one `make signoff` from a fresh clone of d71708f (layout as built at e99402f). It is not yet a release, and the figures that touch the SRAMs are estimates. The table gives the targets
 against the latest figures, each with the run and commit that made it. Open
 items are listed in `signoff/pending`, and the sign-off runs are recorded in
 `runs/signoff_whole.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, function workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, layout of 5900f7e, configuration of 5009699 |
-| Sign-off verdict, shift workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, layout of 5900f7e, configuration of 5009699 |
-| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16 ps func SS, +187 func FF, +63 shift SS, +222 shift FF; TNS 0 | sign-off `slack`, layout of 5900f7e |
-| Hold at SS and FF, both modes | slack >= 0 | +21 ps func SS, +5 func FF, +21 shift SS, +8 shift FF | as above |
-| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | sign-off `goals`, 3ded469 |
-| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 102,277 synthesized, 118,928 standard cells routed | sign-off `size` and `placement`, 5900f7e |
-| Placed timing at SS, ideal clocks | within 5 % (-48 ps) | WNS -23.4 ps, TNS -152 ps | flow at 5900f7e |
-| Die area (outline) | at most 72,700 um2 | 72,055.7 um2 | sign-off `goals`, 5900f7e |
-| Utilization at the floorplan | 62 % | 62.7 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, 5900f7e |
-| Skew, core domain in func / each shift group | <= 60 ps | 25.6 / 21.6 (rise) and 19.4 (fall) ps at SS; 20.9 / 23.6 and 16.8 at FF | `make skew`, 5900f7e |
-| SLVT share | <= 32 % of cells | 10.9 % | `make check-targets`, 5900f7e |
-| Hold buffers | < 7 % of cell area | 2.95 % | `make check-targets`, 5900f7e |
-| Scan chains | 16, within two flops | 1,715 to 1,717 flops, groups of 13,724 and 13,731 | `make check-chains`, 5900f7e; `make scan-shift` on the layout of c035e1a |
-| Routing | no overflow, no marker | overflow 0, router markers 0, sign-off `routing` and `drc` pass | flow and sign-off, 5900f7e |
-| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.98 % VSS at 38.8 mW (estimates, SRAM power from the specification's figures) | sign-off `power` and `ir`, 5900f7e |
-| SRAM power in the IR runs | 3.0 / 1.5 / 0.1 mW each | every macro at or above its figure in both workloads | `make macro-power`, 5900f7e |
-| Testbench, coverage, mutants | pass, 90 %, 85 % and 70 % | 12 runs pass; 100 % lines and branches; 28/30 and 20/20 | sign-off, 3ded469 |
-| Equivalence, LVS | pass | sign-off `equiv`, `rtl` and `lvs` pass; `make equivalence` proves the routed netlist equal to the RTL | sign-off and flow, 5900f7e |
+| Sign-off verdict, function workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared | `make signoff`, fresh clone of d71708f |
+| Sign-off verdict, shift workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared | as above |
+| Project checks of `make signoff` | all pass | 13 of 13 pass (`build/logs/signoff_summary.txt`) | as above |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +14.6 ps func SS (port path `index_ready`), +63 shift SS; TNS 0 | sign-off `slack`, as above |
+| Hold at SS and FF, both modes | slack >= 0 | +30.9 ps at SS, +12.5 func FF (port path `reg_wdata`), +13.5 shift FF | as above |
+| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.9 ps; hold +14.2 ps func FF and shift FF (flow timing, extracted) | `make margins`, as above |
+| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | sign-off `goals`, as above |
+| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 102,277 synthesized, 122,744 standard cells routed | sign-off `size` and `placement`, as above |
+| Die area (outline) | at most 72,700 um2 | 72,056 um2 | sign-off `goals`, as above |
+| Placed timing at SS, ideal clocks | within 5 % (-48 ps) | WNS -23.4 ps, TNS -152 ps | flow, as above |
+| Utilization at the floorplan | 62 % | 62.7 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, as above |
+| Skew, core domain in func / each shift group | <= 60 ps | 25.5 / 21.5 (rise) and 19.5 (fall) ps at SS; 20.9 / 23.6 and 16.7 at FF | `make skew`, as above |
+| SLVT share | <= 32 % of cells | 10.5 % | `make check-targets`, as above |
+| Hold buffers | < 7 % of cell area | 4.51 %, every buffer added on data nets after scan insertion (4.31 % named by hold repair) | `make check-targets`, as above |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops, groups of 13,724 and 13,731; every chain shifted on the routed netlist | `make check-chains` and `make scan-shift`, as above |
+| Routing | no overflow, no marker | overflow 0, router markers 0, unrouted nets 0, sign-off `routing` and `drc` pass | flow and sign-off, as above |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.2 mW (estimates, SRAM power from the specification's figures) | sign-off `power` and `ir`, as above |
+| SRAM power in the IR runs | 3.0 / 1.5 / 0.1 mW each | every macro at or above its figure in both workloads | `make macro-power`, as above |
+| Testbench, coverage, mutants | pass, 90 %, 85 % and 70 % | 12 runs pass; 100 % lines and branches; 29/30 and 20/20 | sign-off, as above |
+| Equivalence, LVS | pass | sign-off `equiv`, `rtl` and `lvs` pass; the routed netlist is proved equal to the RTL, and both damaged copies are proved different | sign-off and `make equivalence`, `equivalence-case`, `equivalence-gate-case`, as above |
 
 Timing of paths through the SRAMs rests on their typical-only Liberty view,
 derated by 10 %, so those figures are estimates, as are the power and IR
