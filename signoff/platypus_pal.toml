@@ -111,3 +111,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched after the first placement"
+
+# hand-off views, committed for the chip and built again by make views
+[[rebuilt]]
+committed = "views/platypus_pal.lef"
+built = "$build/views/lef/platypus_pal.lef"
+
+[[rebuilt]]
+committed = "views/platypus_pal_*.lib"
+built = "$build/views/lib/platypus_pal_*.lib"
