@@ -13,7 +13,7 @@ macros and full scan in 16 chains.
 
 The picture is made by `make picture` from the routed design of commit e99402f.
 
-The block is **signed off**: both workloads pass the whole sign-off run (SIGNOFF PASS), and every project check passes, in one `make signoff` from a fresh clone of d71708f (layout as built at e99402f). It is not yet a release, and the figures that touch the SRAMs are estimates. The table gives the targets
+The block is **signed off**: both workloads pass the whole sign-off run (SIGNOFF PASS), and every project check passes, in one `make signoff` from a fresh clone of d71708f (layout as built at e99402f). It is the candidate for release 1.0, and the figures that touch the SRAMs are estimates. The table gives the targets
 against the latest figures, each with the run and commit that made it. Open
 items are listed in `signoff/pending`, and the sign-off runs are recorded in
 `runs/signoff_whole.rst`.
@@ -55,9 +55,10 @@ sign-off figures. The RTL is frozen at commit 3fc4aaa.
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, pin order, power grid, placement, scan, clock tree and routing scripts |
-| `scripts/` | the project's own checks (floorplan, chains, routed slack) and the layout picture |
+| `scripts/` | the project's own checks (floorplan, chains, routed slack, pins, models), the view writers and the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, release notes, design review |
+| `views/` | the abstract LEF and the Liberty models at SS and FF, as `make views` writes them |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
 
@@ -67,23 +68,26 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the flow at full size through detailed
 routing and the ECO stage, the early sign-off on the placed design, the
 project's floorplan, chain, routed-slack, target, skew and margin checks, the
-four-state reset check, the shift of every chain on the routed netlist, and the
-equivalence of the final netlist to the RTL.
-`.ci/run` calls it.
+four-state reset check, the shift of every chain on the routed netlist, the
+hand-off views with their pin and model checks, and the equivalence of the
+final netlist to the RTL. `.ci/run` calls it.
 
-`make gds` rebuilds every layout stage from the committed files. `make signoff`
-builds the GDS, runs the whole sign-off for both workloads, then every project
-check that stands for a target or a requirement (`check-floorplan`,
-`check-chains`, `check-route`, `check-targets`, `skew`, `margins`,
-`scan-shift`, `x-check`, `macro-power`, `equivalence`, `equivalence-case`,
-`equivalence-gate-case`), and
-ends with one line for each in `build/logs/signoff_summary.txt`, failing if any
-fails. Results go to `build/` (or `BUILD=...`), and a stage reruns only when
-the content of its inputs changes. CI leaves out, for their run time, the
-whole sign-off runs and the check that reads them (`macro-power`), and the
-damaged netlists that the equivalence checker must reject (`equivalence-case`,
-`equivalence-gate-case`, about 10 minutes each).
+`make gds` rebuilds every layout stage from the committed files, and
+`make views` writes the hand-off views into `build/views/` (see
+`doc/integration.rst`). `make signoff` builds both, runs the whole sign-off for
+both workloads, then every project check that stands for a target or a
+requirement (`check-floorplan`, `check-chains`, `check-route`,
+`check-targets`, `skew`, `margins`, `scan-shift`, `x-check`, `macro-power`,
+`equivalence`, `equivalence-case`, `equivalence-gate-case`, `check-pins`,
+`check-views`), and ends with one line for each in
+`build/logs/signoff_summary.txt`, failing if any fails. `make release` is
+`make signoff` with the release bars on both whole runs. Results go to
+`build/` (or `BUILD=...`), and a stage reruns only when the content of its
+inputs changes. CI leaves out, for their run time, the whole sign-off runs and
+the check that reads them (`macro-power`), and the damaged netlists that the
+equivalence checker must reject (`equivalence-case`, `equivalence-gate-case`,
+about 10 minutes each).
 
-The project needs the installed sign-off command `signoff`, Verilator, OpenROAD
-and KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
+The project needs the installed sign-off command `signoff`, Verilator, OpenROAD,
+OpenSTA (`sta`), Yosys and KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
 and the synthesis and layout programs named in `tools/README.rst`.
