@@ -441,9 +441,10 @@ ci: function check-floorplan early check-chains check-route check-targets skew m
 	views check-pins check-views equivalence
 
 # the whole sign-off run of each workload
-# RELEASE=1 applies the release bars
+# RELEASE=1 applies the release bars, which compare the figures with runs/signoff.csv in place of
+# recording them, since the sign-off command refuses both in one run
 signoff-func signoff-shift: signoff-%: $(RESULTS)/final.gds $(VIEWS)/views.done
-	signoff run signoff/platypus_pal.toml -D workload=$* -j $(SIGNOFF_THREADS) --record $(if $(RELEASE),--release) \
+	signoff run signoff/platypus_pal.toml -D workload=$* -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record) \
 		--out $(BUILD)/signoff-$*
 
 # both whole runs, then every project check that stands for a target or a requirement, each ending
