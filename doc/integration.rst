@@ -67,7 +67,8 @@ which the models are characterized without a driver. The models then agree
 with flat timing within the stated 2 ps on every port, which allows twice the
 rounding and table interpolation of a model written from the routed block and
 is a fifth of the block's 10 ps margin. Largest difference of each port group,
-model less flat, in ps (setup / hold), from ``make check-views`` at 0d11a29:
+model less flat, in ps (setup / hold), from ``make check-views`` in the
+release run (``runs/release_1.0.rst``):
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,63 @@
+Platypus-PAL release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first layout of Platypus-PAL handed to chip integration. It
+is commit 6da4141, whose layout is the one signed off since e99402f:
+the RTL frozen at 3fc4aaa, two lanes, 122,744 routed standard cells and 20
+SRAM macros in a die of 379.62 x 189.81 um, closed at 1.05 GHz.
+
+It contains:
+
+- the RTL, its testbench and reference model, and the four-state reset and
+  scan-shift benches;
+- the constraints of the func and shift modes, and the synthesis, floorplan,
+  scan, clock-tree, routing and ECO scripts that rebuild the layout with
+  ``make gds``;
+- the hand-off views that ``make views`` builds from the routed database (GDS,
+  routed netlists, abstract LEF, Liberty at SS and FF, SPEF, SDC per mode and
+  corner, scan chain description, south-edge pin order), with the LEF and the
+  Liberty files committed in ``views/``;
+- the sign-off configuration, and ``make signoff``, which rebuilds and runs the
+  whole sign-off of both workloads and every project check;
+- the specification, the interface, the integration notes and the run records.
+
+Sign-off
+~~~~~~~~
+
+Both workloads pass the whole sign-off run with the release bars (SIGNOFF
+PASS under ``signoff run --release``, lock and record compared, nothing in
+``signoff/pending``), and the 15 project checks of ``make signoff`` pass, on
+the release layout rebuilt in a fresh clone. The run, its two steps and the
+comparison of its figures with the README are in ``runs/release_1.0.rst``.
+Setup is +14.6 ps at SS, hold +12.5 ps at FF, static drop at most 1.65 % per
+rail, and the models agree with flat timing within 1.17 ps.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Timing through the SRAMs, and the power and IR figures, rest on their
+  typical-only views with a 10 % derate, so they are estimates.
+- The block has 102,277 synthesized and 122,744 routed standard cells, against
+  about 83,000 planned.
+- Sign-off's DRC reads 145 of 722 windows of the layout, as the sign-off
+  command samples them.
+- Hold inside the block keeps 10 ps on internal paths for the chip's flat
+  timing, from the loss that flat timing on this kit is known to show; it was
+  not measured on a chip netlist.
+- Capture mode is not timed.
+- The Liberty models are judged with 60 ps edges at their inputs. With a
+  BUFx4 driving each input they are up to 18.6 ps pessimistic on setup and
+  13.6 ps optimistic on hold at ``scan_in``, and up to 9.9 / 4.6 ps at
+  ``pixel_*`` and 8.2 / 3.8 ps at ``reg_*``, because a model pin is one
+  capacitance. The chip should time those ports flat or keep that margin.
+- The release run made its project checks in ``make release`` at e4b46fa and
+  its whole runs at 6da4141 in the same build folder; one uninterrupted
+  ``make signoff`` from a fresh clone of 6da4141 has not been run.
+- The equivalence checker gives no answer for a damaged gate in the escape
+  queue or in logic that acts only after a unit completes, so the damaged-gate
+  case sits in the tile loader's cone.
+- The write acknowledges of STATUS and COMMIT on the register port are not
+  checked by the testbench.

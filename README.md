@@ -13,33 +13,56 @@ macros and full scan in 16 chains.
 
 The picture is made by `make picture` from the routed design of commit e99402f.
 
-The block is **signed off**: both workloads pass the whole sign-off run (SIGNOFF PASS), and every project check passes, in one `make signoff` from a fresh clone of d71708f (layout as built at e99402f). It is the candidate for release 1.0, and the figures that touch the SRAMs are estimates. The table gives the targets
-against the latest figures, each with the run and commit that made it. Open
-items are listed in `signoff/pending`, and the sign-off runs are recorded in
-`runs/signoff_whole.rst`.
+## Release 1.0
+
+Release 1.0 is commit 6da4141. Both workloads pass the whole sign-off run with
+the release bars (SIGNOFF PASS under `signoff run --release`), and every
+project check passes, on the layout that `make gds` rebuilds from that commit
+(the same layout as every sign-off run since e99402f). The run is recorded in
+`runs/release_1.0.rst`, its contents and limitations in
+`doc/release_notes.rst`, and what the chip needs in `doc/integration.rst`. The
+figures that touch the SRAMs are estimates.
+
+The table gives the targets against the release run's figures. "Release run"
+is the fresh clone of `runs/release_1.0.rst`: its project checks ran in
+`make release` at e4b46fa, and its whole runs with the release bars at
+6da4141 in the same build folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, function workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared | `make signoff`, fresh clone of d71708f |
-| Sign-off verdict, shift workload | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared | as above |
-| Project checks of `make signoff` | all pass | 13 of 13 pass (`build/logs/signoff_summary.txt`) | as above |
-| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +14.6 ps func SS (port path `index_ready`), +63 shift SS; TNS 0 | sign-off `slack`, as above |
+| Sign-off verdict, function workload | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks pass, 4 not applicable, lock and record compared | release run, `signoff run --release` at 6da4141 |
+| Sign-off verdict, shift workload | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks pass, 4 not applicable, lock and record compared | as above |
+| Project checks of `make signoff` | all pass | 15 of 15 pass (`build/logs/signoff_summary.txt`, `macro-power` after the whole runs) | release run |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +14.6 ps func SS (port path `index_ready`), +63 shift SS; TNS 0 | sign-off `slack`, release run |
 | Hold at SS and FF, both modes | slack >= 0 | +30.9 ps at SS, +12.5 func FF (port path `reg_wdata`), +13.5 shift FF | as above |
-| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.9 ps; hold +14.2 ps func FF and shift FF (flow timing, extracted) | `make margins`, as above |
-| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | sign-off `goals`, as above |
-| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 102,277 synthesized, 122,744 standard cells routed | sign-off `size` and `placement`, as above |
-| Die area (outline) | at most 72,700 um2 | 72,056 um2 | sign-off `goals`, as above |
-| Placed timing at SS, ideal clocks | within 5 % (-48 ps) | WNS -23.4 ps, TNS -152 ps | flow, as above |
-| Utilization at the floorplan | 62 % | 62.7 %, core 379.08 x 189.54 um (2:1) | `make check-floorplan`, as above |
-| Skew, core domain in func / each shift group | <= 60 ps | 25.5 / 21.5 (rise) and 19.5 (fall) ps at SS; 20.9 / 23.6 and 16.7 at FF | `make skew`, as above |
-| SLVT share | <= 32 % of cells | 10.5 % | `make check-targets`, as above |
-| Hold buffers | < 7 % of cell area | 4.51 %, every buffer added on data nets after scan insertion (4.31 % named by hold repair) | `make check-targets`, as above |
-| Scan chains | 16, within two flops | 1,715 to 1,717 flops, groups of 13,724 and 13,731; every chain shifted on the routed netlist | `make check-chains` and `make scan-shift`, as above |
-| Routing | no overflow, no marker | overflow 0, router markers 0, unrouted nets 0, sign-off `routing` and `drc` pass | flow and sign-off, as above |
-| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.2 mW (estimates, SRAM power from the specification's figures) | sign-off `power` and `ir`, as above |
-| SRAM power in the IR runs | 3.0 / 1.5 / 0.1 mW each | every macro at or above its figure in both workloads | `make macro-power`, as above |
-| Testbench, coverage, mutants | pass, 90 %, 85 % and 70 % | 12 runs pass; 100 % lines and branches; 29/30 and 20/20 | sign-off, as above |
-| Equivalence, LVS | pass | sign-off `equiv`, `rtl` and `lvs` pass; the routed netlist is proved equal to the RTL, and both damaged copies are proved different | sign-off and `make equivalence`, `equivalence-case`, `equivalence-gate-case`, as above |
+| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.9 ps; hold +14.2 ps func FF and shift FF (flow timing, extracted) | `make margins`, release run |
+| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 (`FIGURE unit_cycles`, workload run) | sign-off `goals`, release run |
+| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 102,277 synthesized, 122,744 standard cells routed | sign-off `size` and `placement`, release run |
+| Die area (outline) | at most 72,700 um2 | 72,056 um2, 379.62 x 189.81 um (2:1) | sign-off `goals`, release run |
+| Placed timing at SS, ideal clocks | within 5 % (-48 ps) | WNS -23.4 ps, TNS -152 ps | flow, release run |
+| Utilization at the floorplan | 62 % | 62.7 % | `make check-floorplan`, release run |
+| Skew, core domain in func / each shift group | <= 60 ps | 25.5 / 21.5 (rise) and 19.5 (fall) ps at SS; 20.9 / 23.6 and 16.7 at FF | `make skew`, release run |
+| SLVT share | <= 32 % of cells | 10.5 % | `make check-targets`, release run |
+| Hold buffers | < 7 % of cell area | 4.51 %, every buffer added on data nets after scan insertion (4.31 % named by hold repair) | `make check-targets`, release run |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops, groups of 13,724 and 13,731; every chain shifted on the routed netlist | `make check-chains` and `make scan-shift`, release run |
+| Routing | no overflow, no marker | overflow 0, router markers 0, unrouted nets 0, sign-off `routing` and `drc` pass (DRC on the 145 of 722 windows that the command samples) | flow and sign-off, release run |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.2 mW (estimates, SRAM power from the specification's figures) | sign-off `power` and `ir`, release run |
+| SRAM power in the IR runs | 3.0 / 1.5 / 0.1 mW each | every macro at or above its figure in both workloads | `make macro-power`, release run |
+| Testbench, coverage, mutants | pass, 90 %, 85 % and 70 % | 17 bench items pass; 100 % lines and branches; 29/30 and 20/20 | sign-off, release run |
+| Equivalence, LVS | pass | sign-off `equiv`, `rtl` and `lvs` pass; the routed netlist is proved equal to the RTL, and both damaged copies are proved different | sign-off and `make equivalence`, `equivalence-case`, `equivalence-gate-case`, release run |
+| Hand-off views | committed views equal the rebuilt ones; models within 2 ps of flat timing; pins agree | sign-off `rebuilt` passes (LEF, Liberty at SS and FF); largest model difference 1.17 ps (60 ps input edges; with BUFx4 drivers up to 18.6 ps, reported); 546 pins agree | sign-off `rebuilt`, `make check-views`, `make check-pins`, release run |
+
+Closed: every target of the table, both modes at SS and FF, IR on both
+workloads, and the hand-off views with their checks. `signoff/pending` is
+empty. Open: no sign-off item. Outside sign-off, the limitations in
+`doc/release_notes.rst` stand, and one uninterrupted `make signoff` from a
+fresh clone of 6da4141 has not been run (the release run's two steps are
+described in its record).
+
+To rebuild the release from a clone of 6da4141: `make gds` for the layout,
+`make views` for the hand-off views, and `make release` for the layout, the
+views, both whole runs with the release bars and every project check, in
+about two and a half hours on 15 cores.
 
 Timing of paths through the SRAMs rests on their typical-only Liberty view,
 derated by 10 %, so those figures are estimates, as are the power and IR
