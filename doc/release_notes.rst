@@ -30,7 +30,8 @@ Sign-off
 Both workloads pass the whole sign-off run with the release bars (SIGNOFF
 PASS under ``signoff run --release``, lock and record compared, nothing in
 ``signoff/pending``), and the 15 project checks of ``make signoff`` pass, on
-the release layout rebuilt in a fresh clone. The run, its two steps and the
+the release layout rebuilt in one uninterrupted ``make release`` from a fresh
+clone of 6da4141 into an empty build folder (11,619 s). The run and the
 comparison of its figures with the README are in ``runs/release_1.0.rst``.
 Setup is +14.6 ps at SS, hold +12.5 ps at FF, static drop at most 1.65 % per
 rail, and the models agree with flat timing within 1.17 ps.
@@ -53,9 +54,9 @@ Known limitations
   13.6 ps optimistic on hold at ``scan_in``, and up to 9.9 / 4.6 ps at
   ``pixel_*`` and 8.2 / 3.8 ps at ``reg_*``, because a model pin is one
   capacitance. The chip should time those ports flat or keep that margin.
-- The release run made its project checks in ``make release`` at e4b46fa and
-  its whole runs at 6da4141 in the same build folder; one uninterrupted
-  ``make signoff`` from a fresh clone of 6da4141 has not been run.
+- The equivalence checker's diagnosis of a damaged netlist is not repeatable
+  from run to run (the count of registers it left unknown changed between two
+  release clones); its verdict was the same in both.
 - The equivalence checker gives no answer for a damaged gate in the escape
   queue or in logic that acts only after a unit completes, so the damaged-gate
   case sits in the tile loader's cone.

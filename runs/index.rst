@@ -164,8 +164,18 @@ Runs
      - 0
      - 122,744
      - 46,507
-   * - release 1.0, fresh clone (``release_1.0.rst``)
+   * - release 1.0, earlier two-step run (``release_1.0.rst``)
      - e4b46fa (checks) and 6da4141 (whole runs), layout as at e99402f
+     - SIGNOFF PASS both workloads with the release bars, every project check passes
+     - +14.6 (func SS)
+     - 0
+     - +12.5 (func FF)
+     - 0
+     - 0
+     - 122,744
+     - 46,507
+   * - release 1.0, ``make release`` from a fresh clone (``release_1.0.rst``)
+     - 6da4141, layout as at e99402f
      - SIGNOFF PASS both workloads with the release bars, every project check passes
      - +14.6 (func SS)
      - 0

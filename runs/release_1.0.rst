@@ -8,52 +8,82 @@ every sign-off run since).
 How it ran
 ----------
 
-The run was made in a fresh clone in an empty build folder, on 15 cores, with
-the CI check of e4b46fa running beside step 1 for 25 minutes.
+The release run is one uninterrupted ``make release`` (``make signoff`` with
+the release bars on both whole runs) in a fresh clone of 6da4141, into an empty
+build folder, on 15 cores with nothing else running on them. It started at
+18:27 and ended at 21:40 UTC on 2026-12-23, 11,619 s in all, with exit status
+0:
 
-1. ``make release`` at e4b46fa. Synthesis, the layout stages through the ECO
-   and the GDS took 16 minutes, ``make views`` 2.5 minutes, and the project
-   checks 23 minutes. Both whole runs stopped at once::
+.. list-table::
+   :header-rows: 1
 
-      SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   * - Step
+     - Threads
+     - Time
+   * - synthesis, layout stages through the ECO, GDS
+     - 8
+     - 15.5 min
+   * - ``make views``
+     - 4
+     - 3.2 min
+   * - ``signoff-func`` (``signoff run --release``)
+     - 12
+     - 73 min
+   * - ``signoff-shift`` (``signoff run --release``)
+     - 12
+     - 76 min
+   * - the 15 project checks
+     - 4
+     - 25.6 min
 
-   The Makefile passed ``--record`` and ``--release`` together. Commit 6da4141
-   gives a release run ``--release`` alone, so that it compares its figures
-   with ``runs/signoff.csv`` instead of writing them. Nothing else changed.
-
-2. In the same clone, moved to 6da4141 and with the same build folder,
-   ``make signoff-func signoff-shift macro-power RELEASE=1`` ran both whole
-   runs with the release bars, then the SRAM power check on them. The layout,
-   the views and the checks' results were not rebuilt, since none of their
-   inputs had changed.
-
-Nothing was run between the two steps, so the project checks of step 1 and the
-whole runs of step 2 judge the same GDS, netlist and views. What did not run
-is one uninterrupted ``make signoff`` at 6da4141, whose whole runs would record
-rather than compare.
+What it rebuilt equals what the earlier runs built: the final DEF has the MD5
+above, the routed netlist equals that of the earlier release clone byte for
+byte, and the GDS differs from it only in the dates of its library header and
+of its 286 cell headers (the records BGNLIB and BGNSTR, read record by record).
+The committed LEF and Liberty files equal the rebuilt ones byte for byte.
 
 Verdicts
 --------
 
 Both whole runs passed with the release bars (``report.json`` has ``release``
-true), the lock compared and the figures held to ``runs/signoff.csv``::
+true and nothing under ``not_run``), the lock compared and the figures held to
+``runs/signoff.csv``::
 
    PASS  rebuilt      3 of 3 items passed, 3 s
-   PASS  slack        33 of 33 items passed, 901 s
-   PASS  drc          3 of 3 items passed, 2911 s
-   PASS  ir           2 of 2 items passed, 2973 s
+   PASS  slack        33 of 33 items passed, 1006 s
+   PASS  drc          3 of 3 items passed, 2892 s
+   PASS  ir           2 of 2 items passed, 2905 s
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS platypus_pal-func: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS platypus_pal-shift: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The function run took 77 minutes and the shift run 58, at 12 threads. Their
-notes are those of the earlier whole runs: paths through the SRAMs are
-estimates (typical-only views), the DRC deck ran on 145 of the die's 722
-windows, and 2,556 of 85,237 compare points of the ``rtl`` check rest on
-20,000 random cycles.
+The lines above the verdicts are the function run's. Their notes are those of
+the earlier whole runs: paths through the SRAMs are estimates (typical-only
+views), the DRC deck ran on 145 of the die's 722 windows, and 2,556 of 85,237
+compare points of the ``rtl`` check rest on 20,000 random cycles. Static drop
+per rail, with where it peaks:
 
-Project checks (``build/logs/signoff_summary.txt`` of step 1, with
-``macro-power`` from step 2):
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - VDD
+     - VSS
+   * - func
+     - 108.1 mW
+     - 0.99 %, 6.95 mV at (238.7, 104.0)
+     - 1.65 %, 11.6 mV at (41.6, 6.5)
+   * - shift
+     - 39.2 mW
+     - 0.52 %, 3.66 mV at (141.9, 3.5)
+     - 0.99 %, 6.94 mV at (125.7, 5.4)
+
+Of the 108 figures in each ``report.json``, every one equals that of the
+earlier release runs except the seconds of the RTL simulation (4.57 against
+3.95 s in func, 4.42 against 4.32 s in shift).
+
+Project checks (``build/logs/signoff_summary.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -89,14 +119,38 @@ Project checks (``build/logs/signoff_summary.txt`` of step 1, with
 
 Every bad case of the checks failed as it should, among them the LEF with
 ``index_valid`` moved three tracks and the model with a setup arc of
-``pixel_valid`` 30 ps too large.
+``pixel_valid`` 30 ps too large. Each check's log equals that of the earlier
+release clone, apart from paths and times, with one exception: the
+equivalence checker's diagnosis of the damaged port netlist
+(``equivalence-case``) names 12,046 registers of the golden design that stayed
+unknown in its trace search, where the earlier run named 3,815. The verdict,
+not equivalent, is the same; the diagnosis line is not repeatable from run to
+run.
+
+The earlier release run
+-----------------------
+
+Before this run, the release figures came from two steps in one fresh clone:
+``make release`` at e4b46fa built the layout, the views and the project checks
+(pass), and its whole runs stopped at once because the Makefile passed
+``--record`` with ``--release``, which the sign-off command refuses::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Commit 6da4141 gives a release run ``--release`` alone. In the same clone and
+build folder, moved to 6da4141, ``make signoff-func signoff-shift macro-power
+RELEASE=1`` then ran both whole runs (SIGNOFF PASS, 77 and 58 minutes). The
+run above replaces those two steps as the release run; its figures are the
+same.
 
 Against the README
 ------------------
 
-Each figure of the README before the release (the fresh-clone run of d71708f)
-against the release run. Sign-off figures are from the whole runs'
-``report.json``, the others from the checks' logs.
+Each figure of the README at the release commit 6da4141 (the fresh-clone run
+of d71708f) against the release run. Sign-off figures are from the whole runs'
+``report.json``, the others from the checks' logs. The README's release
+section, written after 6da4141 from the earlier release run, gives the same
+figures as the right-hand column.
 
 .. list-table::
    :header-rows: 1
@@ -160,4 +214,7 @@ against the release run. Sign-off figures are from the whole runs'
      - 17 of 17 items pass (the item count is the command's, not the runs')
 
 Every figure that both runs report is equal. The README's core size was not a
-figure of any check and is replaced by the outline that the check prints.
+figure of any check and is replaced by the outline that the check prints. The
+time that the README's release section gave for ``make release`` (about two
+and a half hours) was short: this run took 3 h 14 min, and the README now says
+so.

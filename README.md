@@ -24,9 +24,10 @@ project check passes, on the layout that `make gds` rebuilds from that commit
 figures that touch the SRAMs are estimates.
 
 The table gives the targets against the release run's figures. "Release run"
-is the fresh clone of `runs/release_1.0.rst`: its project checks ran in
-`make release` at e4b46fa, and its whole runs with the release bars at
-6da4141 in the same build folder.
+is the run of `runs/release_1.0.rst`: one uninterrupted `make release` in a
+fresh clone of 6da4141 into an empty build folder, which built the layout and
+the views, ran both whole runs with the release bars and every project check,
+and passed in 3 h 14 min.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,16 +54,15 @@ is the fresh clone of `runs/release_1.0.rst`: its project checks ran in
 | Hand-off views | committed views equal the rebuilt ones; models within 2 ps of flat timing; pins agree | sign-off `rebuilt` passes (LEF, Liberty at SS and FF); largest model difference 1.17 ps (60 ps input edges; with BUFx4 drivers up to 18.6 ps, reported); 546 pins agree | sign-off `rebuilt`, `make check-views`, `make check-pins`, release run |
 
 Closed: every target of the table, both modes at SS and FF, IR on both
-workloads, and the hand-off views with their checks. `signoff/pending` is
-empty. Open: no sign-off item. Outside sign-off, the limitations in
-`doc/release_notes.rst` stand, and one uninterrupted `make signoff` from a
-fresh clone of 6da4141 has not been run (the release run's two steps are
-described in its record).
+workloads, the hand-off views with their checks, and the release run from a
+fresh clone of the release commit. `signoff/pending` is empty. Open: no
+sign-off item. Outside sign-off, the limitations in `doc/release_notes.rst`
+stand.
 
 To rebuild the release from a clone of 6da4141: `make gds` for the layout,
 `make views` for the hand-off views, and `make release` for the layout, the
 views, both whole runs with the release bars and every project check, in
-about two and a half hours on 15 cores.
+about three and a quarter hours on 15 cores (the release run took 11,619 s).
 
 Timing of paths through the SRAMs rests on their typical-only Liberty view,
 derated by 10 %, so those figures are estimates, as are the power and IR
