@@ -407,7 +407,7 @@ check-views:
 	$(call need_files,$(VIEWS)/views.done $(RESULTS)/final.v $(RESULTS)/final.spef $(foreach corner,$(CORNERS),$(VIEWS)/lib/platypus_pal_$(corner).lib))
 	@rm -rf $(CHECK_VIEWS)
 	@mkdir -p $(CHECK_VIEWS)/reports $(CHECK_VIEWS)/drivers $(CHECK_VIEWS)/case
-	python3 scripts/check_views.py harness $(VIEWS)/timing $(RESULTS)/final.v $(RESULTS)/final.spef $(CHECK_VIEWS)
+	python3 scripts/check_views.py harness $(VIEWS)/timing $(RESULTS)/final.v $(RESULTS)/final.spef $(CHECK_VIEWS) constraints
 	@for suffix in "" _drivers; do for mode in func shift; do for corner in $(CORNERS); do for view in model flat; do \
 		run=$${mode}_$${corner}_$$view; folder=$$([ -z "$$suffix" ] && echo reports || echo drivers); \
 		$(HARNESS_ENV) MODE=$$mode CORNER=$$corner VIEW=$$view SDC=$(CHECK_VIEWS)/harness_$$run$$suffix.sdc \

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""usage: check_views.py harness VIEWS NETLIST.v SPEF WORK
+"""usage: check_views.py harness VIEWS NETLIST.v SPEF WORK CONSTRAINTS
        check_views.py compare TABLE REPORT...
        check_views.py report TABLE REPORT...
 
 harness  writes WORK/harness.v, a top with the block's ports and one instance of it, the block's
          port nets as nets of that top (WORK/harness_ports.spef), and for each mode and corner the
          harness constraints of the flat block and of its model, with the registers outside at the
-         block's mean clock latency of that corner
+         block's mean clock latency of that corner, from CONSTRAINTS/MODE.sdc (the ports file's
+         source must name that file; its folder is where the views were built, which may be gone)
 compare  compares the worst setup and hold slack of every port between the model and the flat
          block, in func mode for all ports and in shift mode for the scan ports, and writes TABLE
 report   the same table for the harness with the block constraints' BUFx4 at every input, which is
@@ -99,7 +100,7 @@ def port_parasitics(spef, ports, out):
     return count
 
 
-def harness(views, netlist, spef, work):
+def harness(views, netlist, spef, work, constraints):
     names, declared = ports_of(netlist)
     lines = [f"module platypus_pal_harness ({', '.join(names)});"]
     lines += [f"  {declared[name][0]} {declared[name][1]}{name};" for name in names]
@@ -120,12 +121,16 @@ def harness(views, netlist, spef, work):
 
     for mode in MODES:
         for corner in CORNERS:
-            data = read_ports(os.path.join(views, f"ports_{mode}_{corner}.txt"))
-            with open(data["source"]) as handle:
+            ports = os.path.join(views, f"ports_{mode}_{corner}.txt")
+            data = read_ports(ports)
+            source = os.path.join(constraints, f"{mode}.sdc")
+            if os.path.basename(data["source"]) != os.path.basename(source):
+                raise CheckError(f"{ports} was made from {data['source']}, not from a {os.path.basename(source)}")
+            with open(source) as handle:
                 flat = convert(handle.read(), data, "mean")
             driven = [index for index, line in enumerate(flat) if line.startswith("set_driving_cell")]
             if len(driven) != 1:
-                raise CheckError(f"{data['source']} has {len(driven)} set_driving_cell lines, not one")
+                raise CheckError(f"{source} has {len(driven)} set_driving_cell lines, not one")
             with_drivers = list(flat)
             flat[driven[0]:driven[0] + 1] = [
                 f"# an edge of {INPUT_SLEW_PS} ps at every input in place of a driving cell, which would see a port",
@@ -142,7 +147,7 @@ def harness(views, netlist, spef, work):
                     continue
                 model.append(line)
             if not dropped:
-                raise CheckError(f"{data['source']} sets no derate on the SRAMs")
+                raise CheckError(f"{source} sets no derate on the SRAMs")
             model_drivers = [line for line in with_drivers if not (line.startswith("set_timing_derate")
                                                                     and "[get_lib_cells" in line)]
             model_drivers += [line for line in model if line.startswith("set_timing_derate") and "u_block" in line]
@@ -274,7 +279,7 @@ def compare(table, paths, judged=True):
 def main():
     arguments = sys.argv[1:]
     try:
-        if arguments[:1] == ["harness"] and len(arguments) == 5:
+        if arguments[:1] == ["harness"] and len(arguments) == 6:
             harness(*arguments[1:])
         elif arguments[:1] == ["compare"] and len(arguments) >= 3:
             compare(arguments[1], arguments[2:])
