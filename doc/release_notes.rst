@@ -62,3 +62,13 @@ Known limitations
   case sits in the tile loader's cone.
 - The write acknowledges of STATUS and COMMIT on the register port are not
   checked by the testbench.
+
+Changes after 1.0
+~~~~~~~~~~~~~~~~~
+
+These change no view, layout or figure of the release.
+
+- 2323853: ``make check-views`` opens each mode's SDC from the checkout. At
+  6da4141 it opened the absolute path that ``make views`` recorded, so it
+  stopped on a build folder that a checkout in another place had made; a
+  fresh clone was not affected.
