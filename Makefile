@@ -8,14 +8,12 @@ export FLOW_DIR := $(CURDIR)/flow
 SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# the real RTL once design.json lists it, else a stand-in in the build folder
-ifneq ($(wildcard design.json),)
+# the RTL that design.json lists
+ifeq ($(wildcard design.json),)
+$(error design.json is missing: it names the top and the RTL files)
+endif
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-else
-TOP := $(DESIGN_NAME)
-RTL_FILES ?= $(BUILD)/stub/stub.sv
-endif
 
 SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(abspath $(BUILD)/results)
@@ -23,7 +21,7 @@ REPORTS := $(abspath $(BUILD)/reports)
 LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
-.PHONY: all synth floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
+.PHONY: all synth inverters floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
 	views check-pins check-views release
 all: gds
@@ -36,7 +34,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(SDC) $(SYNTH_SCRIPTS) /opt/signoff/sdc.tcl
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call input_hash,$(SYNTH_INPUTS),$(TOP) $(NUM_CORES))
 
@@ -138,6 +136,15 @@ $(RESULTS)/final.gds: $(RESULTS)/eco.odb scripts/merge_gds.py
 	@tail -2 $(LOGS)/gds.log
 
 synth: $(SYNTH_DIR)/synth.v
+
+# the inverters whose input is a flop's output in the synthesized netlist, by what they drive
+# and by fanout: a measurement for the run records, which fails on a netlist that it can't read
+inverters: $(SYNTH_DIR)/synth.v
+	@mkdir -p $(REPORTS)
+	python3 scripts/inverter_census.py $(SYNTH_DIR)/synth.v $(TARGET_LEFS) --detail $(REPORTS)/synth_inverters.tsv
+	@mkdir -p $(LOGS)
+	@if python3 scripts/inverter_census.py tests/cases/census_unknown_cell.v $(TARGET_LEFS) > $(LOGS)/census_case.log 2>&1; then \
+		$(call must_fail,tests/cases/census_unknown_cell.v,$(LOGS)/census_case.log,FAIL cells not in the LEF files)
 floorplan: $(RESULTS)/floorplan.odb
 place: $(RESULTS)/place.odb
 scan: $(RESULTS)/scan.odb
@@ -199,11 +206,13 @@ define must_fail
 	echo "$(1) fails as it should: $$(grep -m1 "$(3)" $(2))"; fi
 endef
 
-# the routed netlist against the RTL, in function mode
+# the routed netlist against the RTL, in function mode; EQUIVALENCE_NETLIST=$(SYNTH_DIR)/synth.v
+# proves the synthesized netlist before any layout
+EQUIVALENCE_NETLIST ?= $(RESULTS)/final.v
 equivalence:
-	$(call need_files,$(RESULTS)/final.v $(RTL_FILES))
+	$(call need_files,$(EQUIVALENCE_NETLIST) $(RTL_FILES))
 	TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
-		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence $(RESULTS)/final.v $(RTL_FILES)
+		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence $(EQUIVALENCE_NETLIST) $(RTL_FILES)
 
 # copies of the routed netlist that must be proved different (exit 1): one with the buffer of an
 # output port turned into an inverter, and one with an AND2x2 in the data cone of the tile loader's

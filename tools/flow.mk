@@ -2,6 +2,8 @@
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 SYNTH_SCRIPT := tools/synth.tcl
+# every file that the synthesis runs read, for the hash of its inputs
+SYNTH_SCRIPTS := $(SYNTH_SCRIPT) tools/synth_libraries.tcl
 
 # $(call synthesize,OUT,TOP,FILES,SDC)
 synthesize = TOP=$(2) RTL_FILES="$(abspath $(3))" SDC=$(abspath $(4)) OUT=$(1) THREADS=$(NUM_CORES) \
