@@ -2,12 +2,18 @@
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 SYNTH_SCRIPT := tools/synth.tcl
+# a second run that builds the logic anew around the flops of the first run's netlist
+SYNTH_REBUILD_SCRIPT := tools/synth_rebuild.tcl
 # every file that the synthesis runs read, for the hash of its inputs
-SYNTH_SCRIPTS := $(SYNTH_SCRIPT) tools/synth_libraries.tcl
+SYNTH_SCRIPTS := $(SYNTH_SCRIPT) tools/synth_libraries.tcl $(SYNTH_REBUILD_SCRIPT)
 
-# $(call synthesize,OUT,TOP,FILES,SDC)
+# $(call synthesize,OUT,TOP,FILES,SDC): the first run's netlist is kept as synth_first.v, and its
+# log as synth.log, to which the second run's log is added
 synthesize = TOP=$(2) RTL_FILES="$(abspath $(3))" SDC=$(abspath $(4)) OUT=$(1) THREADS=$(NUM_CORES) \
-	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+	$(if $(SYNTH_REBUILD_SCRIPT),&& mv $(1)/synth.v $(1)/synth_first.v && echo "second run: $(SYNTH_REBUILD_SCRIPT)" >> $(1)/synth.log \
+	&& TOP=$(2) NETLIST=$(1)/synth_first.v SDC=$(abspath $(4)) OUT=$(1) THREADS=$(NUM_CORES) \
+	$(SYNTH_TOOL) $(SYNTH_REBUILD_SCRIPT) >> $(1)/synth.log 2>&1)
 
 # $(call layout,SCRIPT,LOG)
 layout = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(2) $(1) > /dev/null

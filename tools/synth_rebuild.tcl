@@ -1,0 +1,26 @@
+# second synthesis run: the netlist of the first run is the source; its flops stay as placed
+# (dont_touch), so that the logic between them is built anew on each flop's QN as it is,
+# rather than on the register's value with an inverter behind the flop
+# inputs come from the environment (TOP, NETLIST, SDC, OUT, THREADS)
+set top $env(TOP)
+set out $env(OUT)
+set platform $env(FLOW_HOME)/platforms/asap7
+set_thread_count $env(THREADS)
+
+source [file join [file dirname [info script]] synth_libraries.tcl]
+
+# plain logic cells of the source are dissolved and built anew
+set_design_rules -rebuild cells
+
+read_rtl -top $top $env(NETLIST)
+link_design $top
+set flops [get_cells -filter "ref_name =~ DFFHQN*"]
+puts "synth_rebuild: [llength $flops] flops held as placed"
+set_dont_touch $flops
+read_sdc -read_dir /opt/signoff $env(SDC)
+
+synthesize
+report_results
+report_cell_usage > $out/cells.rpt
+report_checks -path_count 5 > $out/timing.rpt
+write_netlist $out/synth.v
