@@ -2,8 +2,9 @@
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 SYNTH_SCRIPT := tools/synth.tcl
-# a second run that builds the logic anew around the flops of the first run's netlist
-SYNTH_REBUILD_SCRIPT := tools/synth_rebuild.tcl
+# a second run that builds the logic anew around the flops of the first run's netlist, if named
+# (tools/synth_rebuild.tcl; attempt 1 of runs/inverter_recovery.rst, not taken)
+SYNTH_REBUILD_SCRIPT :=
 # every file that the synthesis runs read, for the hash of its inputs
 SYNTH_SCRIPTS := $(SYNTH_SCRIPT) tools/synth_libraries.tcl $(SYNTH_REBUILD_SCRIPT)
 
