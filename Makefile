@@ -446,7 +446,7 @@ function:
 	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
 # continuous integration: function, the flow through detailed routing, its checks and equivalence
-ci: function check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check scan-shift \
+ci: function inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check scan-shift \
 	views check-pins check-views equivalence
 
 # the whole sign-off run of each workload

@@ -42,7 +42,9 @@ Known limitations
 - Timing through the SRAMs, and the power and IR figures, rest on their
   typical-only views with a 10 % derate, so they are estimates.
 - The block has 102,277 synthesized and 122,744 routed standard cells, against
-  about 83,000 planned.
+  about 83,000 planned. Of these, 13,221 are inverters behind the flops'
+  inverted outputs, which three attempts in synthesis could not remove without
+  more cells or a placement far off its clock (``runs/inverter_recovery.rst``).
 - Sign-off's DRC reads 145 of 722 windows of the layout, as the sign-off
   command samples them.
 - Hold inside the block keeps 10 ps on internal paths for the chip's flat
@@ -72,3 +74,9 @@ These change no view, layout or figure of the release.
   6da4141 it opened the absolute path that ``make views`` recorded, so it
   stopped on a build folder that a checkout in another place had made; a
   fresh clone was not affected.
+- ``make inverters`` counts the inverters behind flops in the synthesized
+  netlist by what they drive, and ``make ci`` runs it. ``make equivalence``
+  takes ``EQUIVALENCE_NETLIST``, so that a synthesized netlist can be proved
+  before layout. The Makefile stops when ``design.json`` is missing, where it
+  used to build a stand-in. The synthesis libraries and barred cells moved to
+  ``tools/synth_libraries.tcl``; the netlist is byte for byte the same.

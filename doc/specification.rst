@@ -23,6 +23,13 @@ processes the row groups ``g`` with ``g mod LANES = l``. The lane count is the
 one whose synthesized size comes nearest 83,000 placed cells. Every memory
 exists at every lane count.
 
+At two lanes the block synthesizes to 102,277 standard cells and routes with
+122,744, against the planned 83,000. Two causes are measured. The flops of the
+kit have only an inverted output, so 13,221 registers whose value is read
+get an inverter behind the flop (``runs/inverter_recovery.rst``), and the hold
+margin for the chip adds 3,816 buffers, most of them on scan inputs
+(``runs/hold_margin.rst``).
+
 A unit interval of at most ``1120 / LANES`` core cycles (280 at four lanes) is
 required for every unit, whatever its content.
 

@@ -184,3 +184,33 @@ Runs
      - 0
      - 122,744
      - 46,507
+   * - inverter recovery, attempt 1: logic built anew behind fixed flops (``inverter_recovery.rst``)
+     - 32dc4ee
+     - placement, not taken
+     - -28.4 (placed, SS)
+     - -113
+     - +30.6 (placed)
+     -
+     -
+     - 112,209 (synthesis)
+     - 46,115
+   * - inverter recovery, attempt 2: inverting xp gates in synthesis (``inverter_recovery.rst``)
+     - 1b98c10
+     - placement, not taken
+     - -101.9 (placed, SS)
+     - -8,541
+     - +30.0 (placed)
+     -
+     -
+     - 107,668 (synthesis)
+     - 44,429
+   * - inverter recovery, attempt 3: the zone of attempt 2 built anew (``inverter_recovery.rst``)
+     - da49013
+     - placement, not taken
+     - -88.9 (placed, SS)
+     - -5,232
+     - +29.8 (placed)
+     -
+     -
+     - 109,079 (synthesis)
+     - 44,453

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: inverter_census.py NETLIST LEF... [--detail FILE] [--zone FILE]
+"""usage: inverter_census.py NETLIST LEF... [--detail FILE]
 
 Counts the inverters whose input is a flip-flop's output in a flat gate netlist,
 by what they drive and by fanout. A reader is one of: logic (a combinational
@@ -56,13 +56,11 @@ def kind_of(cell):
 
 
 def main(argv):
-    options = {}
-    for option in ("--detail", "--zone"):
-        if option in argv:
-            at = argv.index(option)
-            options[option] = argv[at + 1]
-            del argv[at:at + 2]
-    detail = options.get("--detail")
+    detail = None
+    if "--detail" in argv:
+        at = argv.index("--detail")
+        detail = argv[at + 1]
+        del argv[at:at + 2]
     if len(argv) < 3:
         sys.exit(__doc__)
     outputs = read_lef(argv[2:])
@@ -118,7 +116,6 @@ def main(argv):
         if kind_of(cells[name]) == "inverter":
             inv_out[name] = net
     lines = []
-    zone = set()
     for name in inverters:
         source = drivers.get(inv_in.get(name))
         if not source or kind_of(cells[source[0]]) != "flop":
@@ -143,9 +140,6 @@ def main(argv):
             for kind in kinds:
                 mixed[kind] += 1
         by_kind[label] += 1
-        if label == "logic":
-            zone.add(name)
-            zone.update(reader for reader, pin in readers.get(net, []))
         by_fanout["0" if fanout == 0 else "1" if fanout == 1 else "2-4" if fanout <= 4 else "5+"] += 1
         lines.append(f"{name}\t{source[0]}\t{fanout}\t{label}\t" +
                      ",".join(f"{k}={v}" for k, v in sorted(kinds.items())))
@@ -153,9 +147,6 @@ def main(argv):
         with open(detail, "w") as out:
             out.write("inverter\tflop\tfanout\tkind\treaders\n")
             out.write("\n".join(lines) + "\n")
-    if "--zone" in options:
-        with open(options["--zone"], "w") as out:
-            out.write("".join(f"{name.lstrip(chr(92))}\n" for name in sorted(zone)))
     print(f"cells {len(cells)}, flops {flops}, inverters {len(inverters)}, behind a flop {behind}")
     print("by what they drive: " + ", ".join(f"{k} {v}" for k, v in by_kind.most_common()))
     if mixed:

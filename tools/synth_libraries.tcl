@@ -16,9 +16,3 @@ set_dont_use {
   DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 }
-# the inverting gates of three and more inputs come only in the xp sizes, so without them no
-# cell takes a flop's QN into an AND-OR and an inverter stays behind the flop
-unset_dont_use {
-  AOI*xp*_ASAP7* OAI*xp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* NAND2x1p5_ASAP7* NOR2x1p5_ASAP7*
-  A2O1A1I*_ASAP7* A2O1A1O1I*_ASAP7* O2A1O1I*_ASAP7* MAJIxp5_ASAP7* XNOR2xp5_ASAP7* XOR2xp5_ASAP7*
-}

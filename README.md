@@ -59,6 +59,14 @@ fresh clone of the release commit. `signoff/pending` is empty. Open: no
 sign-off item. Outside sign-off, the limitations in `doc/release_notes.rst`
 stand.
 
+Of the 102,277 synthesized standard cells, 13,221 are inverters behind a flop's
+inverted output (`make inverters`). Three attempts to fold them into the logic
+kept the proof of equivalence but none made the block smaller: each added 5 to
+10 % more cells, and the two that saved cell area missed placement by 89 and
+102 ps. The synthesis script is therefore unchanged, release 1.0 stays the
+release, and `runs/inverter_recovery.rst` records the count, the causes and the
+attempts.
+
 To rebuild the release from a clone of 6da4141: `make gds` for the layout,
 `make views` for the hand-off views, and `make release` for the layout, the
 views, both whole runs with the release bars and every project check, in
@@ -89,7 +97,8 @@ sign-off figures. The RTL is frozen at commit 3fc4aaa.
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the flow at full size through detailed
-routing and the ECO stage, the early sign-off on the placed design, the
+routing and the ECO stage, the census of the inverters behind flops in the
+synthesized netlist, the early sign-off on the placed design, the
 project's floorplan, chain, routed-slack, target, skew and margin checks, the
 four-state reset check, the shift of every chain on the routed netlist, the
 hand-off views with their pin and model checks, and the equivalence of the
