@@ -21,7 +21,7 @@ REPORTS := $(abspath $(BUILD)/reports)
 LOGS := $(abspath $(BUILD)/logs)
 export RESULTS REPORTS
 
-.PHONY: all synth inverters floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
+.PHONY: all synth inverters inverters-routed floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
 	views check-pins check-views release
 all: gds
@@ -153,6 +153,12 @@ global-route: $(RESULTS)/global_route.odb
 route: $(RESULTS)/route.odb
 eco: $(RESULTS)/eco.odb
 gds: $(RESULTS)/final.gds
+
+# the same count on the routed netlist, with the readers behind buffers in place of the buffers
+inverters-routed: $(RESULTS)/eco.odb
+	@mkdir -p $(REPORTS)
+	python3 scripts/inverter_census.py $(RESULTS)/final.v $(TARGET_LEFS) --through-buffers \
+		--detail $(REPORTS)/final_inverters.tsv
 
 # chain rules on the scan netlist, and on a bad case that must fail
 check-chains: $(RESULTS)/scan.odb

@@ -28,6 +28,18 @@ port alone. In the scan netlist of the same commit no inverter drives a scan
 input, because the stitching takes each flop's QN straight to the next SI (the
 chains are inverting, and ``scan_chains.txt`` records it).
 
+The routed netlist of release 1.0, rebuilt from e957dc1 with the same DEF as
+the release (MD5 67c649e2), has 13,377 inverters behind a flop (``make
+inverters-routed``, which counts the readers behind buffers in place of the
+buffers)::
+
+   cells 262718, flops 27455, inverters 24468, behind a flop 13377
+   by what they drive: logic 6832, flop D 5427, mixed 780, SRAM pin 152, inverter 110, output port 76
+   mixed readers include: logic 679, inverter 395, flop D 267, output port 186, SRAM pin 76
+
+Layout adds the port buffers, the repair's inverter pairs and the hold buffers,
+so the classes shift a little, and still no inverter reaches a scan input.
+
 Cause
 -----
 
@@ -177,4 +189,4 @@ under the same-polarity rule with this kit. The 6,923 before logic could go
 only with a mapper that folds QN into its covers in a design of this size.
 
 Not done: the layout, closure and release of a smaller outline, which were to
-follow a successful attempt. The census of the routed netlist was not taken.
+follow a successful attempt.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: inverter_census.py NETLIST LEF... [--detail FILE]
+"""usage: inverter_census.py NETLIST LEF... [--detail FILE] [--through-buffers]
 
 Counts the inverters whose input is a flip-flop's output in a flat gate netlist,
 by what they drive and by fanout. A reader is one of: logic (a combinational
@@ -52,10 +52,15 @@ def kind_of(cell):
         return "SRAM pin"
     if cell.startswith("INV"):
         return "inverter"
+    if cell.startswith(("BUF", "HB")):
+        return "buffer"
     return "logic"
 
 
 def main(argv):
+    through = "--through-buffers" in argv
+    if through:
+        argv.remove("--through-buffers")
     detail = None
     if "--detail" in argv:
         at = argv.index("--detail")
@@ -112,9 +117,12 @@ def main(argv):
             if kind_of(cells[name]) == "inverter" and pin == "A":
                 inv_in[name] = net
     inv_out = {}
+    buffer_out = {}
     for net, (name, pin) in drivers.items():
         if kind_of(cells[name]) == "inverter":
             inv_out[name] = net
+        elif kind_of(cells[name]) == "buffer":
+            buffer_out[name] = net
     lines = []
     for name in inverters:
         source = drivers.get(inv_in.get(name))
@@ -123,13 +131,21 @@ def main(argv):
         behind += 1
         net = inv_out.get(name)
         kinds = Counter()
-        for reader, pin in readers.get(net, []):
-            kind = kind_of(cells[reader])
-            if kind == "flop":
-                kind = "scan input" if pin == "SI" else ("flop D" if pin == "D" else f"flop {pin}")
-            kinds[kind] += 1
-        if net in out_ports:
-            kinds["output port"] += 1
+        nets = [net]
+        while nets:
+            net = nets.pop()
+            for reader, pin in readers.get(net, []):
+                kind = kind_of(cells[reader])
+                if kind == "buffer" and through:
+                    nets.append(buffer_out[reader])
+                    continue
+                if kind == "buffer":
+                    kind = "logic"
+                if kind == "flop":
+                    kind = "scan input" if pin == "SI" else ("flop D" if pin == "D" else f"flop {pin}")
+                kinds[kind] += 1
+            if net in out_ports:
+                kinds["output port"] += 1
         fanout = sum(kinds.values())
         if not kinds:
             label = "none"
