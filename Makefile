@@ -23,7 +23,7 @@ export RESULTS REPORTS
 
 .PHONY: all synth inverters inverters-routed floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
-	views check-pins check-views release
+	views check-pins check-views release register-ack register-reset-order
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -279,6 +279,38 @@ x-check:
 		|| { grep -h "FAIL\|rror" $(X_CHECK)/sim.log | head -20; echo "FAIL x-check, see $(X_CHECK)/sim.log"; exit 1; }
 	@grep "^x_check: PASS" $(X_CHECK)/sim.log || { echo "FAIL x-check: no result in $(X_CHECK)/sim.log"; exit 1; }
 
+# the register port's write acknowledges and reset values on the RTL, with the control reset
+# released no later than the core reset, then a copy that decodes the COMMIT write at STATUS,
+# which must fail
+REGISTER_ACK := $(CHECKS_DIR)/register_ack
+REGISTER_ACK_FILES = tests/models/cells.v tests/models/macros.v tests/register_ack/register_ack_tb.sv
+REGISTER_ACK_CASE := $(REGISTER_ACK)/register_bank_commit_at_status.sv
+register-ack:
+	$(call need_files,$(RTL_FILES) $(REGISTER_ACK_FILES))
+	@mkdir -p $(REGISTER_ACK)
+	sed "/write_commit = /s/8'h02/8'h01/" rtl/register_bank.sv > $(REGISTER_ACK_CASE)
+	@! cmp -s rtl/register_bank.sv $(REGISTER_ACK_CASE) || { echo "FAIL register-ack: the damaged copy equals the RTL"; exit 1; }
+	@if $(call simulate_rtl,register_ack_tb,$(subst rtl/register_bank.sv,$(REGISTER_ACK_CASE),$(RTL_FILES)) $(REGISTER_ACK_FILES),$(REGISTER_ACK)/case.log); then \
+		$(call must_fail,$(REGISTER_ACK_CASE),$(REGISTER_ACK)/case.log,FAIL STATUS after a write to it)
+	@$(call simulate_rtl,register_ack_tb,$(RTL_FILES) $(REGISTER_ACK_FILES),$(REGISTER_ACK)/sim.log) \
+		|| { grep -h "FAIL\|rror" $(REGISTER_ACK)/sim.log | head -20; echo "FAIL register-ack, see $(REGISTER_ACK)/sim.log"; exit 1; }
+	@grep "^register_ack: PASS" $(REGISTER_ACK)/sim.log || { echo "FAIL register-ack: no result in $(REGISTER_ACK)/sim.log"; exit 1; }
+
+# both resets applied together for their minimum lengths, a case that the RTL fails: the core
+# leaves reset while the control side's request is still at its power-up value, so a register can
+# load a drawn write; four states from X, then the drawn power-up state of seed 59
+register-reset-order:
+	$(call need_files,$(RTL_FILES) $(REGISTER_ACK_FILES))
+	@mkdir -p $(REGISTER_ACK)
+	@status=0; timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top register_ack_tb -G RESETS_TOGETHER=1 --seed 1 \
+		--threads $(CHECK_THREADS) --no-assert $(RTL_FILES) $(REGISTER_ACK_FILES) > $(REGISTER_ACK)/together.log 2>&1 || status=$$?; \
+	grep -h "^FAIL\|^register_ack" $(REGISTER_ACK)/together.log | head -30; \
+	timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top register_ack_tb -G RESETS_TOGETHER=1 --seed 59 --two-state=random:59 \
+		--two-state-module $(TOP) --threads $(CHECK_THREADS) --no-assert $(RTL_FILES) $(REGISTER_ACK_FILES) \
+		> $(REGISTER_ACK)/together_59.log 2>&1 || status=$$?; \
+	grep -h "^FAIL\|^register_ack" $(REGISTER_ACK)/together_59.log | sed 's/^/drawn power-up state 59: /'; \
+	if [ $$status = 0 ]; then echo "register-reset-order: PASS"; else echo "register-reset-order: FAIL"; exit 1; fi
+
 # skew of the routed trees at SS and FF, judged against the target, and a bad case that must fail
 SKEW_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(REPORTS)/route_clocks_$(mode)_$(corner).rpt))
 SKEW_CASE := tests/cases/skew_shift_fall_over.rpt
@@ -452,7 +484,7 @@ function:
 	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
 # continuous integration: function, the flow through detailed routing, its checks and equivalence
-ci: function inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check scan-shift \
+ci: function inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check register-ack scan-shift \
 	views check-pins check-views equivalence
 
 # the whole sign-off run of each workload
@@ -467,7 +499,8 @@ signoff-func signoff-shift: signoff-%: $(RESULTS)/final.gds $(VIEWS)/views.done
 SIGNOFF_THREADS ?= 12
 SIGNOFF_STEPS := signoff-func=^SIGNOFF signoff-shift=^SIGNOFF check-floorplan=^utilization \
 	check-chains=^chains check-route=^check_route: check-targets=^hold_buffer_area skew=^check_skew: \
-	margins=^check_margins: scan-shift=^scan_shift:.PASS x-check=^x_check:.PASS macro-power=^macro_power: \
+	margins=^check_margins: scan-shift=^scan_shift:.PASS x-check=^x_check:.PASS register-ack=^register_ack:.PASS \
+	macro-power=^macro_power: \
 	equivalence=equals.the.RTL equivalence-case=fails.as.it.should \
 	equivalence-gate-case=fails.as.it.should check-pins=^check_pins: check-views=^check_views:
 signoff: $(RESULTS)/final.gds $(VIEWS)/views.done

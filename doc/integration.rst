@@ -425,6 +425,18 @@ pin rises. The SDC bounds each pin's path to its synchronizer by one core
 period (952 ps in func, one shift period in shift) with no hold check. What a
 reset clears is given in the specification.
 
+At power-up the chip must release ``core_rst_n`` no earlier than
+``ctrl_rst_n``, with both held low for at least 4 control cycles (40 ns). The
+register port's request reaches the core through a synchronizer without reset,
+and its address and data are held without reset. If the core leaves reset
+before the control reset has cleared the request, the core can take the
+power-up contents as a write, and a read-write
+register then holds a random value instead of its reset value. With both resets
+released after their own minimum lengths, this happened in 5 of 400 drawn
+power-up states of the RTL (``make register-reset-order``). A later reset of
+either domain alone is not affected, since the request is then in a known
+state.
+
 Modes
 -----
 

@@ -63,7 +63,15 @@ Known limitations
   queue or in logic that acts only after a unit completes, so the damaged-gate
   case sits in the tile loader's cone.
 - The write acknowledges of STATUS and COMMIT on the register port are not
-  checked by the testbench.
+  checked by the testbench. ``make register-ack`` checks them on the RTL,
+  after 1.0 (see below).
+- Found after 1.0: with both resets released after their own minimum lengths
+  at power-up, a read-write register can hold a random value instead of its
+  reset value, because the core can take the register port's unreset request
+  as a write (5 of 400 drawn power-up states, ``make register-reset-order``,
+  which fails). The RTL does not meet the interface's rule that both resets may
+  be applied together. The chip must release ``core_rst_n`` no earlier than
+  ``ctrl_rst_n`` (see the integration notes).
 
 Changes after 1.0
 ~~~~~~~~~~~~~~~~~
@@ -80,3 +88,9 @@ These change no view, layout or figure of the release.
   before layout. The Makefile stops when ``design.json`` is missing, where it
   used to build a stand-in. The synthesis libraries and barred cells moved to
   ``tools/synth_libraries.tcl``; the netlist is byte for byte the same.
+- ``make register-ack`` checks on the RTL, with the control reset released no
+  later than the core reset, that every register reads its reset value, that a
+  write to STATUS is ignored, that the write acknowledges of STATUS, COMMIT and
+  WEIGHTS return the value held before the write, and that a requested commit
+  stays pending with no traffic. A copy that decodes the COMMIT write at STATUS
+  must fail. ``make ci`` and ``make signoff`` run it.

@@ -67,6 +67,13 @@ kept the proof of equivalence but none made the block smaller: each added 5 to
 release, and `runs/inverter_recovery.rst` records the count, the causes and the
 attempts.
 
+Found after 1.0: at power-up the chip must release `core_rst_n` no earlier than
+`ctrl_rst_n`. With both resets released after their own minimum lengths, the
+core can take the register port's unreset request as a write, and a
+read-write register then holds a random value instead of its reset value (5 of
+400 drawn power-up states of the RTL). `make register-reset-order` shows it and
+fails; `doc/integration.rst` gives the rule.
+
 To rebuild the release from a clone of 6da4141: `make gds` for the layout,
 `make views` for the hand-off views, and `make release` for the layout, the
 views, both whole runs with the release bars and every project check, in
@@ -100,7 +107,7 @@ bench, mutant and coverage checks, the flow at full size through detailed
 routing and the ECO stage, the census of the inverters behind flops in the
 synthesized netlist, the early sign-off on the placed design, the
 project's floorplan, chain, routed-slack, target, skew and margin checks, the
-four-state reset check, the shift of every chain on the routed netlist, the
+four-state reset check, the register port's write acknowledges, the shift of every chain on the routed netlist, the
 hand-off views with their pin and model checks, and the equivalence of the
 final netlist to the RTL. `.ci/run` calls it.
 
@@ -109,7 +116,7 @@ final netlist to the RTL. `.ci/run` calls it.
 `doc/integration.rst`). `make signoff` builds both, runs the whole sign-off for
 both workloads, then every project check that stands for a target or a
 requirement (`check-floorplan`, `check-chains`, `check-route`,
-`check-targets`, `skew`, `margins`, `scan-shift`, `x-check`, `macro-power`,
+`check-targets`, `skew`, `margins`, `scan-shift`, `x-check`, `register-ack`, `macro-power`,
 `equivalence`, `equivalence-case`, `equivalence-gate-case`, `check-pins`,
 `check-views`), and ends with one line for each in
 `build/logs/signoff_summary.txt`, failing if any fails. `make release` is
