@@ -76,10 +76,10 @@ that is no option. The causes by class are these:
   block kept an inverter behind 121 of 256 flops, and 128 under ``keep``.
   Mapping at high effort folded most of those (42 of 256 under ``keep``), but
   not in Platypus-PAL (13,290, the last probe above), so in a design of this
-  size the order of mapping decides. Most of
-  these inverters feed AND-OR gates (AO32, AO332, OA332) and the hold paths of
-  enabled registers (2,808 reader pins drive their own flop's D), for which the
-  kit has no inverting cell outside the xp sizes that the flow bars.
+  size the order of mapping decides. Most of these inverters feed AND-OR
+  gates (AO32, AO332, OA332) and the hold paths of enabled registers (2,808
+  reader pins drive their own flop's D), whose inverting forms the kit has
+  only in the xp sizes that the flow bars.
 
 Attempts
 --------
@@ -96,9 +96,14 @@ threads). Placement ran at 4 threads beside the other runs.
    sees QN as it is. It put back 12,954 inverters and lost more cells than it
    saved, since logic read back from cells comes out worse than from the RTL.
    The larger netlist needs a die of 73,498 um2, beyond the goal of 72,700.
-2. 1b98c10, the barred inverting gates. Every AOI and OAI gate of three and more
-   inputs in the kit is an xp size, and the flow bars those sizes. With the
-   inverting gates free in synthesis, 1,814 inverters behind flops and 3,249
+2. 1b98c10, the barred inverting gates. The flow bars the xp sizes, and of the
+   kit's AND-OR-inverts only AOI21, AOI22, AOI211, AOI221, OAI21 and OAI22 come
+   in another size. Every gate with a three-input term (AOI31 to AOI333, OAI31
+   to OAI333), OAI211, OAI221, AOI222, OAI222, the gates with an inverted input
+   (A2O1A1I, O2A1O1I), MAJI and the NAND and NOR gates of four and five inputs
+   are xp only. The commit's message and comment say that every such gate of
+   three and more inputs is xp only, which overstates it. With these
+   gates free in synthesis, 1,814 inverters behind flops and 3,249
    inverters in all go, for 5,371 other cells. The weak gates then sit on the
    latest paths, and placement misses by 101.9 ps::
 
