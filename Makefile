@@ -268,10 +268,13 @@ scan-shift:
 
 # no unknown control output after both resets, on the RTL, then on a copy with a reset removed
 X_CHECK := $(CHECKS_DIR)/x_check
+# the benches include the block's harness from tests/harness
+HARNESS := tests/harness/platypus_pal_harness.svh
+SIM_INCLUDES := -I $(dir $(HARNESS))
 X_CHECK_FILES = tests/models/cells.v tests/models/macros.v tests/x_check/x_check_tb.sv
 X_CHECK_CASE := tests/cases/output_packer_summary_unreset.sv
 x-check:
-	$(call need_files,$(RTL_FILES) $(X_CHECK_FILES) $(X_CHECK_CASE))
+	$(call need_files,$(RTL_FILES) $(X_CHECK_FILES) $(X_CHECK_CASE) $(HARNESS))
 	@mkdir -p $(X_CHECK)
 	@if $(call simulate_rtl,x_check_tb,$(subst rtl/output_packer.sv,$(X_CHECK_CASE),$(RTL_FILES)) $(X_CHECK_FILES),$(X_CHECK)/case.log); then \
 		$(call must_fail,$(X_CHECK_CASE),$(X_CHECK)/case.log,FAIL summary_valid)
@@ -286,7 +289,7 @@ REGISTER_ACK := $(CHECKS_DIR)/register_ack
 REGISTER_ACK_FILES = tests/models/cells.v tests/models/macros.v tests/register_ack/register_ack_tb.sv
 REGISTER_ACK_CASE := $(REGISTER_ACK)/register_bank_commit_at_status.sv
 register-ack:
-	$(call need_files,$(RTL_FILES) $(REGISTER_ACK_FILES))
+	$(call need_files,$(RTL_FILES) $(REGISTER_ACK_FILES) $(HARNESS))
 	@mkdir -p $(REGISTER_ACK)
 	sed "/write_commit = /s/8'h02/8'h01/" rtl/register_bank.sv > $(REGISTER_ACK_CASE)
 	@! cmp -s rtl/register_bank.sv $(REGISTER_ACK_CASE) || { echo "FAIL register-ack: the damaged copy equals the RTL"; exit 1; }
@@ -300,13 +303,13 @@ register-ack:
 # leaves reset while the control side's request is still at its power-up value, so a register can
 # load a drawn write; four states from X, then the drawn power-up state of seed 59
 register-reset-order:
-	$(call need_files,$(RTL_FILES) $(REGISTER_ACK_FILES))
+	$(call need_files,$(RTL_FILES) $(REGISTER_ACK_FILES) $(HARNESS))
 	@mkdir -p $(REGISTER_ACK)
 	@status=0; timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top register_ack_tb -G RESETS_TOGETHER=1 --seed 1 \
-		--threads $(CHECK_THREADS) --no-assert $(RTL_FILES) $(REGISTER_ACK_FILES) > $(REGISTER_ACK)/together.log 2>&1 || status=$$?; \
+		--threads $(CHECK_THREADS) --no-assert $(SIM_INCLUDES) $(RTL_FILES) $(REGISTER_ACK_FILES) > $(REGISTER_ACK)/together.log 2>&1 || status=$$?; \
 	grep -h "^FAIL\|^register_ack" $(REGISTER_ACK)/together.log | head -30; \
 	timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top register_ack_tb -G RESETS_TOGETHER=1 --seed 59 --two-state=random:59 \
-		--two-state-module $(TOP) --threads $(CHECK_THREADS) --no-assert $(RTL_FILES) $(REGISTER_ACK_FILES) \
+		--two-state-module $(TOP) --threads $(CHECK_THREADS) --no-assert $(SIM_INCLUDES) $(RTL_FILES) $(REGISTER_ACK_FILES) \
 		> $(REGISTER_ACK)/together_59.log 2>&1 || status=$$?; \
 	grep -h "^FAIL\|^register_ack" $(REGISTER_ACK)/together_59.log | sed 's/^/drawn power-up state 59: /'; \
 	if [ $$status = 0 ]; then echo "register-reset-order: PASS"; else echo "register-reset-order: FAIL"; exit 1; fi

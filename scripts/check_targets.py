@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """usage: check_targets.py DEF REFERENCE_DEF PENDING LEF..."""
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lef_cells import read_cells  # noqa: E402
 
 SLVT_LIMIT_PCT = 32.0
 HOLD_LIMIT_PCT = 7.0
@@ -9,23 +13,7 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "FILLERxp5")
 
 
 def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                fields = line.split()
-                if not fields:
-                    continue
-                if fields[0] == "MACRO":
-                    macro = fields[1]
-                elif fields[0] == "SIZE" and macro:
-                    sizes[macro] = float(fields[1]) * float(fields[3])
-                elif fields[0] == "END" and len(fields) > 1 and fields[1] == macro:
-                    macro = None
-    if not sizes:
-        sys.exit("FAIL no cell sizes read from the LEF files")
-    return sizes
+    return {macro: area for macro, (area, outputs) in read_cells(paths).items()}
 
 
 def read_design(path):

@@ -8,9 +8,13 @@ flop), SRAM pin, clock gate (ICG), output port; an inverter with no reader count
 as "none". Pin directions come from the LEF files. Ends with one line
 "inverter_census: ..." or FAIL.
 """
+import os
 import re
 import sys
 from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lef_cells import read_cells  # noqa: E402
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w[\w\[\]\.$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]+)\s*\)")
@@ -19,28 +23,7 @@ NET = re.compile(r"\\\S+\s|[^\s,{}]+")
 
 def read_lef(paths):
     """cell -> set of output pins"""
-    outputs = {}
-    for path in paths:
-        macro = pin = None
-        with open(path) as lef:
-            for line in lef:
-                fields = line.split()
-                if not fields:
-                    continue
-                if fields[0] == "MACRO":
-                    macro = fields[1]
-                    outputs.setdefault(macro, set())
-                elif fields[0] == "PIN" and macro:
-                    pin = fields[1]
-                elif fields[0] == "DIRECTION" and macro and pin and fields[1] == "OUTPUT":
-                    outputs[macro].add(pin)
-                elif fields[0] == "END" and len(fields) > 1 and fields[1] == pin:
-                    pin = None
-                elif fields[0] == "END" and len(fields) > 1 and fields[1] == macro:
-                    macro = None
-    if not outputs:
-        sys.exit("FAIL no cells read from the LEF files")
-    return outputs
+    return {macro: outputs for macro, (area, outputs) in read_cells(paths).items()}
 
 
 def kind_of(cell):

@@ -24,7 +24,7 @@ EQUIVALENCE := tools/equivalence.sh
 # $(call simulate_rtl,TOP,FILES,LOG): four states from X; the RTL's own assertions are left
 # to the testbench, since they fire on the unknowns before reset
 simulate_rtl = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) \
-	--no-assert $(2) > $(3) 2>&1
+	--no-assert $(SIM_INCLUDES) $(2) > $(3) 2>&1
 
 # $(call simulate_netlist,TOP,FILES,LOG): cells without their timing
 simulate_netlist = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) \
