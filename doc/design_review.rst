@@ -175,3 +175,31 @@ Second review
        to the searched one only after the refinement has taken the previous
        searched set.
      - ``test=natural`` and ``test=workload`` at full throughput, bit-exact
+
+After release 1.0
+-----------------
+
+This fault was found on the frozen RTL by a bench of the project's own. It
+stays open, because the RTL does not meet the interface's rule and only the
+chip's reset sequence avoids it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Both resets are applied together at power-up and each is released after
+       its own 4 cycles. The core leaves reset while the register port's
+       request still holds its power-up value, takes it as a write, and a
+       read-write register holds a random value (5 of 400 drawn power-up
+       states).
+     - medium
+     - None in the RTL, which is frozen. The integration notes ask the chip to
+       release ``core_rst_n`` no earlier than ``ctrl_rst_n``.
+     - ``make register-reset-order`` (fails), and ``make register-ack`` for
+       the sequence that the integration notes give (passes)
