@@ -214,3 +214,13 @@ Runs
      -
      - 109,079 (synthesis)
      - 44,453
+   * - register port bench, both resets at their minimum lengths (``reset_order.rst``)
+     - 3fc4aaa (RTL)
+     - RTL simulation, fails: registers lose their reset values
+     -
+     -
+     -
+     -
+     -
+     -
+     -
