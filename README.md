@@ -71,8 +71,8 @@ Found after 1.0: at power-up the chip must release `core_rst_n` no earlier than
 `ctrl_rst_n`. With both resets released after their own minimum lengths, the
 core can take the register port's unreset request as a write, and a
 read-write register then holds a random value instead of its reset value (5 of
-400 drawn power-up states of the RTL). `make register-reset-order` shows it and
-fails; `doc/integration.rst` gives the rule.
+400 drawn power-up states of the RTL, `runs/reset_order.rst`). `make
+register-reset-order` shows it and fails; `doc/integration.rst` gives the rule.
 
 To rebuild the release from a clone of 6da4141: `make gds` for the layout,
 `make views` for the hand-off views, and `make release` for the layout, the
