@@ -30,7 +30,7 @@ def unescape(name):
 
 
 def read_netlist(path):
-    """Scan flops' pins, and the input net of each buffer by its output net."""
+    """Scan flops' pins, and the input net and inversion of each buffer and inverter by its output net."""
     text = open(path).read()
     flops, buffers = {}, {}
     for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
@@ -40,17 +40,22 @@ def read_netlist(path):
         if master.startswith("SDFH"):
             flops[name] = pins
         elif master.startswith(("BUF", "HB")) and "Y" in pins:
-            buffers[pins["Y"]] = pins.get("A", "")
+            buffers[pins["Y"]] = (pins.get("A", ""), False)
+        elif master.startswith(("INV", "CKINV")) and "Y" in pins:
+            buffers[pins["Y"]] = (pins.get("A", ""), True)
     return flops, buffers
 
 
 def source(net, buffers):
-    """The net that a chain of buffers repeats."""
+    """The net that a chain of buffers repeats; repair of the routed layout also leaves inverter
+    pairs on scan paths, and an odd number of inverters marks the net as inverted."""
+    inverted = False
     for _ in range(64):
         if net not in buffers:
             break
-        net = buffers[net]
-    return net
+        net, inversion = buffers[net]
+        inverted ^= inversion
+    return f"~{net}" if inverted else net
 
 
 def check(chains, netlist=None):
