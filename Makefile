@@ -1,4 +1,14 @@
 BUILD ?= build
+# ECO=1 selects release 1.1, the reset-order ECO of eco/ on release 1.0's routed database, with a
+# build folder, a sign-off configuration and RTL of its own; the frozen design keeps BUILD
+ifeq ($(ECO),1)
+STAGE_BUILD := $(BUILD)/eco
+SIGNOFF_CONFIG := signoff/platypus_pal_eco.toml
+else
+STAGE_BUILD := $(BUILD)
+SIGNOFF_CONFIG := signoff/platypus_pal.toml
+endif
+FROZEN_RESULTS := $(abspath $(BUILD)/results)
 include flow/config.mk
 include tools/flow.mk
 
@@ -15,15 +25,29 @@ endif
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH_DIR := $(BUILD)/synth
-RESULTS := $(abspath $(BUILD)/results)
-REPORTS := $(abspath $(BUILD)/reports)
-LOGS := $(abspath $(BUILD)/logs)
+SYNTH_DIR := $(STAGE_BUILD)/synth
+RESULTS := $(abspath $(STAGE_BUILD)/results)
+REPORTS := $(abspath $(STAGE_BUILD)/reports)
+LOGS := $(abspath $(STAGE_BUILD)/logs)
 export RESULTS REPORTS
+
+# the ECO's RTL is a patched copy of rtl/, and its stage reads release 1.0's layout
+ifeq ($(ECO),1)
+FROZEN_RTL_FILES := $(RTL_FILES)
+RTL_FILES := $(addprefix $(STAGE_BUILD)/,$(FROZEN_RTL_FILES))
+RTL_READY := $(STAGE_BUILD)/rtl.done
+PLACE_RESULTS := $(FROZEN_RESULTS)
+PLACE_READY := frozen-layout
+else
+RTL_READY :=
+PLACE_RESULTS := $(RESULTS)
+PLACE_READY := $(RESULTS)/place.odb
+endif
 
 .PHONY: all synth inverters inverters-routed floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
-	views check-pins check-views release register-ack register-reset-order
+	views check-pins check-views release register-ack register-reset-order signoff-checks signoff-1.0 frozen-layout \
+	x-check-netlist register-reset-order-netlist eco-ci
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -35,13 +59,14 @@ define input_hash
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(SDC) $(SYNTH_SCRIPTS) /opt/signoff/sdc.tcl
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_READY)
 	$(call input_hash,$(SYNTH_INPUTS),$(TOP) $(NUM_CORES))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(abspath $(SYNTH_DIR)),$(TOP),$(RTL_FILES),$(SDC))
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
+ifneq ($(ECO),1)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(SDC) flow/config.mk flow/libraries.tcl flow/parasitics.tcl \
 	flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl flow/bump_sources.py
 $(RESULTS)/floorplan.sha256: FORCE $(SYNTH_DIR)/synth.v
@@ -70,6 +95,8 @@ $(RESULTS)/scan.odb: $(RESULTS)/scan.sha256
 	SDC=$(abspath $(SDC)) RTL_FILES="$(abspath $(RTL_FILES))" $(call layout,flow/scan.tcl,$(LOGS)/scan.log)
 	@grep -h "^scan:" $(LOGS)/scan.log
 
+endif
+
 # later stages time both modes at SS and FF
 MODES_ENV = SDC=$(abspath $(SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC))
 STAGE_INPUTS = $(SDC) $(SHIFT_SDC) flow/config.mk flow/corners.tcl flow/parasitics.tcl
@@ -83,6 +110,7 @@ define clock_report
 		cat $(REPORTS)/$(3)_clocks_$${mode}_$$corner.rpt; echo; done; done
 endef
 
+ifneq ($(ECO),1)
 CTS_INPUTS := $(RESULTS)/scan.odb $(STAGE_INPUTS) flow/cts.tcl scripts/clock_skew.tcl
 $(RESULTS)/cts.sha256: FORCE $(RESULTS)/scan.odb
 	$(call input_hash,$(CTS_INPUTS),$(CTS_TOOL_ARGS))
@@ -130,6 +158,9 @@ $(RESULTS)/eco.odb: $(RESULTS)/eco.sha256
 	@grep -h "^eco:" $(LOGS)/eco.log
 	@touch $@
 	@cat $(REPORTS)/eco_summary.rpt
+else
+include eco/eco.mk
+endif
 
 $(RESULTS)/final.gds: $(RESULTS)/eco.odb scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(RESULTS)/final.def $@ > $(LOGS)/gds.log 2>&1 || { cat $(LOGS)/gds.log; exit 1; }
@@ -161,8 +192,13 @@ inverters-routed: $(RESULTS)/eco.odb
 		--detail $(REPORTS)/final_inverters.tsv
 
 # chain rules on the scan netlist, and on a bad case that must fail
-check-chains: $(RESULTS)/scan.odb
-	python3 scripts/check_chains.py $(RESULTS)/scan_chains.txt $(RESULTS)/scan.v
+ifeq ($(ECO),1)
+CHAIN_NETLIST := $(RESULTS)/final.v
+else
+CHAIN_NETLIST := $(RESULTS)/scan.v
+endif
+check-chains: $(patsubst %.v,%.odb,$(subst final.v,eco.v,$(CHAIN_NETLIST)))
+	python3 scripts/check_chains.py $(RESULTS)/scan_chains.txt $(CHAIN_NETLIST)
 	@for case in tests/cases/chains_*.txt; do \
 		if python3 scripts/check_chains.py $$case > $(LOGS)/$$(basename $$case).log 2>&1; then \
 			echo "$$case passed but must fail"; exit 1; \
@@ -186,7 +222,7 @@ check-route: $(RESULTS)/eco.odb
 TARGET_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 check-targets: $(RESULTS)/eco.odb
-	python3 scripts/check_targets.py $(RESULTS)/final.def $(RESULTS)/scan.def signoff/pending $(TARGET_LEFS)
+	python3 scripts/check_targets.py $(RESULTS)/final.def $(PLACE_RESULTS)/scan.def signoff/pending $(TARGET_LEFS)
 	@if python3 scripts/check_targets.py tests/cases/targets_slvt_heavy.def tests/cases/targets_slvt_heavy.def \
 		tests/cases/route_pending_empty.txt $(TARGET_LEFS) > $(LOGS)/targets_case.log 2>&1; then \
 		$(call must_fail,tests/cases/targets_slvt_heavy.def,$(LOGS)/targets_case.log,FAIL slvt_share)
@@ -195,7 +231,7 @@ check-targets: $(RESULTS)/eco.odb
 		$(call must_fail,tests/cases/targets_hold_heavy.def,$(LOGS)/targets_hold_case.log,FAIL hold_buffer_area)
 
 # the checks below read the results as they are and build nothing; their files go to CHECKS
-CHECKS ?= $(BUILD)/checks
+CHECKS ?= $(STAGE_BUILD)/checks
 CHECKS_DIR := $(abspath $(CHECKS))
 CHECK_THREADS ?= 4
 EQUIVALENCE_WALL ?= 1500
@@ -215,7 +251,7 @@ endef
 # the routed netlist against the RTL, in function mode; EQUIVALENCE_NETLIST=$(SYNTH_DIR)/synth.v
 # proves the synthesized netlist before any layout
 EQUIVALENCE_NETLIST ?= $(RESULTS)/final.v
-equivalence:
+equivalence: $(RTL_READY)
 	$(call need_files,$(EQUIVALENCE_NETLIST) $(RTL_FILES))
 	TOP=$(TOP) SDC=$(SDC) THREADS=$(CHECK_THREADS) WALL=$(EQUIVALENCE_WALL) \
 		$(EQUIVALENCE) $(CHECKS_DIR)/equivalence $(EQUIVALENCE_NETLIST) $(RTL_FILES)
@@ -273,10 +309,10 @@ HARNESS := tests/harness/platypus_pal_harness.svh
 SIM_INCLUDES := -I $(dir $(HARNESS))
 X_CHECK_FILES = tests/models/cells.v tests/models/macros.v tests/x_check/x_check_tb.sv
 X_CHECK_CASE := tests/cases/output_packer_summary_unreset.sv
-x-check:
+x-check: $(RTL_READY)
 	$(call need_files,$(RTL_FILES) $(X_CHECK_FILES) $(X_CHECK_CASE) $(HARNESS))
 	@mkdir -p $(X_CHECK)
-	@if $(call simulate_rtl,x_check_tb,$(subst rtl/output_packer.sv,$(X_CHECK_CASE),$(RTL_FILES)) $(X_CHECK_FILES),$(X_CHECK)/case.log); then \
+	@if $(call simulate_rtl,x_check_tb,$(patsubst %rtl/output_packer.sv,$(X_CHECK_CASE),$(RTL_FILES)) $(X_CHECK_FILES),$(X_CHECK)/case.log); then \
 		$(call must_fail,$(X_CHECK_CASE),$(X_CHECK)/case.log,FAIL summary_valid)
 	@$(call simulate_rtl,x_check_tb,$(RTL_FILES) $(X_CHECK_FILES),$(X_CHECK)/sim.log) \
 		|| { grep -h "FAIL\|rror" $(X_CHECK)/sim.log | head -20; echo "FAIL x-check, see $(X_CHECK)/sim.log"; exit 1; }
@@ -288,12 +324,13 @@ x-check:
 REGISTER_ACK := $(CHECKS_DIR)/register_ack
 REGISTER_ACK_FILES = tests/models/cells.v tests/models/macros.v tests/register_ack/register_ack_tb.sv
 REGISTER_ACK_CASE := $(REGISTER_ACK)/register_bank_commit_at_status.sv
-register-ack:
+REGISTER_BANK = $(filter %rtl/register_bank.sv,$(RTL_FILES))
+register-ack: $(RTL_READY)
 	$(call need_files,$(RTL_FILES) $(REGISTER_ACK_FILES) $(HARNESS))
 	@mkdir -p $(REGISTER_ACK)
-	sed "/write_commit = /s/8'h02/8'h01/" rtl/register_bank.sv > $(REGISTER_ACK_CASE)
-	@! cmp -s rtl/register_bank.sv $(REGISTER_ACK_CASE) || { echo "FAIL register-ack: the damaged copy equals the RTL"; exit 1; }
-	@if $(call simulate_rtl,register_ack_tb,$(subst rtl/register_bank.sv,$(REGISTER_ACK_CASE),$(RTL_FILES)) $(REGISTER_ACK_FILES),$(REGISTER_ACK)/case.log); then \
+	sed "/write_commit = /s/8'h02/8'h01/" $(REGISTER_BANK) > $(REGISTER_ACK_CASE)
+	@! cmp -s $(REGISTER_BANK) $(REGISTER_ACK_CASE) || { echo "FAIL register-ack: the damaged copy equals the RTL"; exit 1; }
+	@if $(call simulate_rtl,register_ack_tb,$(patsubst %rtl/register_bank.sv,$(REGISTER_ACK_CASE),$(RTL_FILES)) $(REGISTER_ACK_FILES),$(REGISTER_ACK)/case.log); then \
 		$(call must_fail,$(REGISTER_ACK_CASE),$(REGISTER_ACK)/case.log,FAIL STATUS after a write to it)
 	@$(call simulate_rtl,register_ack_tb,$(RTL_FILES) $(REGISTER_ACK_FILES),$(REGISTER_ACK)/sim.log) \
 		|| { grep -h "FAIL\|rror" $(REGISTER_ACK)/sim.log | head -20; echo "FAIL register-ack, see $(REGISTER_ACK)/sim.log"; exit 1; }
@@ -342,24 +379,24 @@ margins: $(RESULTS)/eco.odb
 		$(filter-out %shift_FF.rpt,$(MARGIN_REPORTS)) $(MARGIN_CASE) > $(LOGS)/margins_case.log 2>&1; then \
 		$(call must_fail,$(MARGIN_CASE),$(LOGS)/margins_case.log,FAIL hold in shift at FF)
 
-early: $(RESULTS)/place.odb
-	signoff run signoff/platypus_pal.toml --early $(RESULTS)/place.def --out $(BUILD)/signoff-early
+early: $(PLACE_READY)
+	signoff run signoff/platypus_pal.toml --early $(PLACE_RESULTS)/place.def --out $(BUILD)/signoff-early
 
 # supplies and macros of the routed layout, by the sign-off command's own checks
 layout-checks: $(RESULTS)/final.gds
-	signoff run signoff/platypus_pal.toml --only grid,macros -j $(NUM_CORES) --out $(BUILD)/signoff-layout
+	signoff run $(SIGNOFF_CONFIG) --only grid,macros -j $(NUM_CORES) --out $(STAGE_BUILD)/signoff-layout
 
 signoff-timing: $(RESULTS)/final.gds
-	signoff run signoff/platypus_pal.toml --only slack,electrical --out $(BUILD)/signoff-timing
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(STAGE_BUILD)/signoff-timing
 
 # floorplan check on the placed layout, and on a bad case that must fail
-check-floorplan: $(RESULTS)/place.odb
-	python3 scripts/check_floorplan.py $(RESULTS)/place.def flow/config.mk flow/pin_order.txt
+check-floorplan: $(PLACE_READY)
+	python3 scripts/check_floorplan.py $(PLACE_RESULTS)/place.def flow/config.mk flow/pin_order.txt
 	@grep -v '^#' signoff/power_sources.toml > $(LOGS)/power_sources.committed
-	@grep -v '^#' $(RESULTS)/power_sources.toml > $(LOGS)/power_sources.flow
+	@grep -v '^#' $(PLACE_RESULTS)/power_sources.toml > $(LOGS)/power_sources.flow
 	@if cmp -s $(LOGS)/power_sources.committed $(LOGS)/power_sources.flow; \
 		then echo "signoff/power_sources.toml matches the floorplan's bumps"; \
-		else echo "FAIL: signoff/power_sources.toml differs from $(RESULTS)/power_sources.toml"; exit 1; fi
+		else echo "FAIL: signoff/power_sources.toml differs from $(PLACE_RESULTS)/power_sources.toml"; exit 1; fi
 	@for case in tests/cases/floorplan_*.def; do \
 		if python3 scripts/check_floorplan.py $$case flow/config.mk flow/pin_order.txt > $(LOGS)/$$(basename $$case).log 2>&1; then \
 			echo "$$case passed but must fail"; exit 1; \
@@ -367,7 +404,7 @@ check-floorplan: $(RESULTS)/place.odb
 	done
 
 # each SRAM's counted power in the sign-off runs of both workloads, and a bad case that must fail
-SIGNOFF_RUNS ?= $(BUILD)
+SIGNOFF_RUNS ?= $(STAGE_BUILD)
 macro-power:
 	python3 scripts/macro_power.py $(SIGNOFF_RUNS)/signoff-func/power/instances.tsv signoff/power_func.toml
 	python3 scripts/macro_power.py $(SIGNOFF_RUNS)/signoff-shift/power/instances.tsv signoff/power_shift.toml
@@ -383,7 +420,7 @@ power-sources: $(RESULTS)/floorplan.odb
 
 # hand-off views of the routed layout; the LEF and the Liberty files are committed in views/
 # and sign-off compares them with the ones built here
-VIEWS := $(abspath $(BUILD)/views)
+VIEWS := $(abspath $(STAGE_BUILD)/views)
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEW_SCRIPTS := scripts/views_physical.tcl scripts/abstract_lef.py scripts/abstract_read.tcl \
 	scripts/chain_description.py scripts/south_pins.py scripts/view_timing.tcl scripts/delivered_sdc.py \
@@ -484,7 +521,7 @@ picture: $(RESULTS)/eco.odb
 
 # the testbench, its mutants and the lock, from the sources alone
 function:
-	signoff run signoff/platypus_pal.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(STAGE_BUILD)/signoff-function
 
 # continuous integration: function, the flow through detailed routing, its checks and equivalence
 ci: function inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check register-ack scan-shift \
@@ -494,8 +531,8 @@ ci: function inverters check-floorplan early check-chains check-route check-targ
 # RELEASE=1 applies the release bars, which compare the figures with runs/signoff.csv in place of
 # recording them, since the sign-off command refuses both in one run
 signoff-func signoff-shift: signoff-%: $(RESULTS)/final.gds $(VIEWS)/views.done
-	signoff run signoff/platypus_pal.toml -D workload=$* -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record) \
-		--out $(BUILD)/signoff-$*
+	signoff run $(SIGNOFF_CONFIG) -D workload=$* -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record) \
+		--out $(STAGE_BUILD)/signoff-$*
 
 # both whole runs, then every project check that stands for a target or a requirement, each ending
 # in one line; a check's figure is the last line of its log that matches its pattern

@@ -1,0 +1,156 @@
+include = ["signoff/platypus_pal.limits.toml", "signoff/power_$workload.toml", "signoff/power_sources.toml"]
+name = "platypus_pal_eco-$workload"
+design = "eco/design.json"
+patience = 3
+
+[vars]
+workload = "func"
+build = "build"
+
+# the fix's RTL synthesized by the frozen script, and the ECO's layout
+[files]
+synth = "$build/eco/synth/synth.v"
+def = "$build/eco/results/final.def"
+gds = "$build/eco/results/final.gds"
+
+# the ECO adds cells on the base layers, so netlist, logic and base_layers change; the clock tree
+# keeps its cells and places and gains the synchronizer's two flops on one leaf
+[frozen]
+start = "$build/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_register_port.u_control_sync.stage*"]
+reason = "release 1.0's routed layout; the two flops of the new synchronizer join a leaf of the core tree"
+
+# the fix is five cells, two flops, an inverter, an OR2 and an AOI21, on twelve nets; fill is taken
+# out for them and put back around them
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 15
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# backward ready signals take the budget of their interface
+[[timing.port]]
+name = ["pixel_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["palette_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["index_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = ["recon_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["summary_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+# in func the scan pins carry no data, but they stay timed with half a core period, as the
+# function SDC gives them, so that no path through them goes unconstrained
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.476]
+
+# in shift every port is timed against scan_clk, 2.0 ns from its edge
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[allow]]
+what = "unread_input"
+names = ["palette_data[30]", "palette_data[31]", "palette_data[62]"]
+reason = "entries are 30 bits in each half of a palette beat and bit 63 flags a descriptor, so these bits carry nothing"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_control_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops in the control domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctrl_rst_n"]
+to = ["u_register_port.u_control_sync.stage1"]
+modes = ["func"]
+reason = "the control reset pin's level, synchronized by two flops in the core domain so that the core takes no request before the control reset has cleared it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.core_ack", "u_register_port.cross_req"]
+reason = "request and acknowledge of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_addr", "u_register_port.held_wdata", "u_register_port.held_write"]
+reason = "request fields held stable by the control side while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_rdata"]
+to = ["u_register_port.reg_rdata"]
+reason = "read data held stable by the core side while the synchronized acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and the chains are stitched after the first placement"
+
+# hand-off views, committed for the chip and built again by make views
+[[rebuilt]]
+committed = "views/platypus_pal.lef"
+built = "$build/views/lef/platypus_pal.lef"
+
+[[rebuilt]]
+committed = "views/platypus_pal_*.lib"
+built = "$build/views/lib/platypus_pal_*.lib"
