@@ -94,11 +94,17 @@ if {$::env(STEP) eq "model"} {
     set ends [find_timing_paths -from $port -path_delay max]
     if {![llength $ends]} continue
     lappend inputs $port
-    set end [lindex $ends 0]
-    if {![$end is_path_delay] || [$end target_clk_delay] != 0} continue
-    set clock_pin [get_property $end endpoint_clock_pin]
-    puts $notes [format "bound %s %s %.6f %s" [get_full_name $port] [get_name [get_property $end endpoint_clock]] \
-                   [get_property $clock_pin arrival_min_rise] [get_full_name $clock_pin]]
+    # one bound for each clock that the port reaches, from the worst path to it
+    set clocks {}
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      set clock [get_name [get_property $end endpoint_clock]]
+      if {$clock in $clocks} continue
+      lappend clocks $clock
+      if {![$end is_path_delay] || [$end target_clk_delay] != 0} continue
+      set clock_pin [get_property $end endpoint_clock_pin]
+      puts $notes [format "bound %s %s %.6f %s" [get_full_name $port] $clock \
+                     [get_property $clock_pin arrival_min_rise] [get_full_name $clock_pin]]
+    }
   }
 
   # the model's setup arcs change less with the slew at an input than its paths do (scan_in by 13 ps
