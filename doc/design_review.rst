@@ -179,9 +179,10 @@ Second review
 After release 1.0
 -----------------
 
-This fault was found on the frozen RTL by a bench of the project's own. It
-stays open, because the RTL does not meet the interface's rule and only the
-chip's reset sequence avoids it.
+This fault was found on the frozen RTL by a bench of the project's own. Release
+1.1 mends it by an ECO (``eco/``), and the rows below it come from a review of
+that fix, given only the register port and reset sections of the documents and
+the proposed change.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +200,55 @@ chip's reset sequence avoids it.
        read-write register holds a random value (5 of 400 drawn power-up
        states).
      - medium
-     - None in the RTL, which is frozen. The integration notes ask the chip to
-       release ``core_rst_n`` no earlier than ``ctrl_rst_n``.
-     - ``make register-reset-order`` (fails), and ``make register-ack`` for
-       the sequence that the integration notes give (passes)
+     - Closed in release 1.1: a core-domain synchronizer on ``ctrl_rst_n``
+       (``u_register_port.u_control_sync``), and the core counts a request
+       only while it reads the pin high. Release 1.0 keeps the integration
+       rule that ``core_rst_n`` is released no earlier than ``ctrl_rst_n``.
+     - ``make ECO=1 register-reset-order`` and
+       ``register-reset-order-netlist`` (pass; ``make register-reset-order``
+       on release 1.0's RTL fails)
+   * - T2
+     - A core reset lands after the core has performed an access but before
+       the control side has seen its acknowledge. The reset clears
+       ``core_ack``, the request is still high, and the core performs the
+       access again on the reset values. ``reg_rdata`` then holds the value
+       from before the reset, and if the second access lands on the control
+       edge that captures ``reg_rdata``, its bits can mix two words. Release
+       1.0 has the same fault.
+     - medium
+     - The core reset no longer clears ``core_ack``, which falls only when the
+       request does. An acknowledged access is never performed twice, and the
+       specification says that the reset clears its write.
+     - ``make ECO=1 reset-cases`` (a core reset in each core cycle of a
+       transfer)
+   * - T3
+     - The first proposal put two more flops after the synchronizer and
+       credited them with the margin at the end of a control reset. The margin
+       comes from the reset's length instead: the control side clears its
+       request at most 30 ns after the pin falls, and the pin stays low for 40
+       ns. A pin that covers 4 control edges but lasts only 30 ns leaves about
+       one core cycle.
+     - low
+     - The two flops were dropped. The specification derives the margin
+       (at least 7 ns) and states the minimum as 4 periods at any phase.
+     - the margin derivation in the specification; ``make ECO=1
+       register-reset-order`` at the minimum length in three release orders
+   * - T4
+     - The documents said that a control reset clears the control side only.
+       With the fix it also stops the core from taking requests from 2 or 3
+       core cycles after the pin falls until 2 or 3 after it rises, and can
+       shorten ``core_ack`` to one core cycle.
+     - low
+     - The specification's Resets section says what the control reset does
+       on the core side. A shortened acknowledge either completes the transfer
+       with stable read data or loses it, as an interrupted access may be.
+     - locked bench ``test=ctrl_reset`` on release 1.1's RTL and netlists
+   * - T5
+     - The new path from ``ctrl_rst_n`` to the core synchronizer needs a timing
+       bound, and no chain may end on the synchronizer's first stage.
+     - low
+     - The frozen SDC's bound on both reset pins (one core period, no hold
+       check) covers the new path. The synchronizer's stages follow the
+       request synchronizer's in chain 7.
+     - sign-off ``crossings`` and ``exceptions`` of the ECO configuration,
+       ``make ECO=1 check-chains``

@@ -424,21 +424,32 @@ Where requests meet
    * - the lanes and the refinement on one index map or escape memory
      - cannot meet: a unit starts only when the memories of its parity have been
        read out
-   * - a core reset during a register access
-     - the access completes after the reset and acts on the reset values
+   * - a core reset during a register access that the core has not yet
+       performed
+     - the access is performed after the reset and acts on the reset values
+   * - a core reset after the core has performed the access
+     - the access is not performed again; ``reg_rdata`` is the value read
+       before the reset, and a written register returns to its reset value
    * - a control reset during a register access
      - the access is performed at most once, and must be repeated
+   * - both resets at power-up, released in either order or together
+     - no register is written, and every register reads its reset value
 
 Resets
 ------
 
-Each reset pin must be held low for at least 4 cycles of its own clock, and may
-be asserted in any cycle. Either can be applied alone or both together. While
-the core domain is in reset every valid and ready output of the five streams
-is low, and while the control side is in reset ``reg_ack`` is low. The domain
-sees the falling pin 2 to 3 cycles late, so a beat in those cycles may be lost.
-After the pin rises, the first transfer can happen within 4 cycles. After a core
-reset the inputs are framed again as described in :doc:`specification`.
+Each reset pin must be held low for at least 4 periods of its own clock (3.81 ns
+for ``core_rst_n``, 40 ns for ``ctrl_rst_n``), at any phase, and may be asserted
+in any cycle. Either can be applied alone or both together. At power-up both
+pins are low from the time the supplies are up and can be released in either
+order. While the core domain is in reset every valid and ready output of the
+five streams is low, and while the control side is in reset ``reg_ack`` is low.
+The domain sees the falling pin 2 to 3 cycles late, so a beat in those cycles
+may be lost. After the pin rises, the first transfer can happen within 4 cycles.
+After a core reset the inputs are framed again as described in
+:doc:`specification`, which also gives what each reset does to a register
+access. Release 1.0 needs ``core_rst_n`` released no earlier than
+``ctrl_rst_n`` at power-up.
 
 Test
 ----

@@ -373,23 +373,53 @@ Resets
 
 ``core_rst_n`` and ``ctrl_rst_n`` are active low and asynchronous at the pins.
 Each passes a two-flop synchronizer of its own domain and is then applied
-synchronously, because ASAP7's scan flops have no asynchronous reset.
+synchronously, because ASAP7's scan flops have no asynchronous reset. From
+release 1.1 the control reset pin also passes a two-flop synchronizer in the
+core domain (``u_register_port.u_control_sync``), and the core takes a register
+request only while that synchronizer reads the pin high. Until the control reset
+takes effect, the request and the held address and data keep their power-up
+values, and this keeps the core from taking them.
+
+Either reset can be applied alone or both together, in any cycle. At power-up
+both pins are low from the time the supplies are up, and they can be released
+in either order or together, each after its minimum length.
 
 A core reset clears every unit of the core domain: the CTU sets and units in
 flight are dropped, the streams start again with framing (see Input framing),
 and the register bank returns to its reset values. While it is applied, every
 ready and valid output of the core ports is low. It does not reset the control
-side of the register port. An access in progress completes after the reset ends
-and is performed on the reset register values.
+side of the register port. A request that the core has not yet performed waits
+and is performed after the reset ends, on the reset register values. A request
+that the core performed before the reset took effect is not performed again.
+Its acknowledge completes with the read data from before the reset, and the
+reset returns the written register to its reset value, so the master repeats
+such a write if it must hold.
 
-A control reset clears the control side of the register port only. ``reg_ack``
-is low while it is applied. An access that it interrupts is performed at most
-once, and the master repeats it.
+A control reset clears the control side of the register port. ``reg_ack`` is
+low while it is applied. The core stops taking requests 2 or 3 core cycles
+after the pin falls and takes them again 2 or 3 core cycles after the pin rises.
+An access that the control reset interrupts is performed at most once, and the
+master repeats it.
 
-Each reset must be held low for at least 4 cycles of its own clock. A reset is
-seen by its domain 2 or 3 cycles after the pin falls, and a transfer in those
-cycles may be lost. After the pin rises, the domain leaves reset within 3
-cycles, and the first transfer can happen in the next cycle.
+Each reset pin must be held low for at least 4 periods of its own clock (3.81
+ns for the core, 40 ns for the control side), at any phase of that clock. For
+the control reset this length also covers the core's view of the pin. The
+control side clears its request at most 30 ns after the pin falls: the first
+edge can miss the falling pin, then two edges pass it through the synchronizer
+and the next edge clears the request. The cleared request reaches the core
+through ``u_register_port.u_req_sync`` within 3 core cycles, and the core sees
+the pin high no earlier than one core cycle after it rises. With the pin low
+for 40 ns the request is therefore low at the core at least 7 ns before the core
+takes requests again. A reset is seen by its domain 2 or 3 cycles after the pin
+falls, and a transfer in those cycles may be lost. After the pin rises, the
+domain leaves reset within 3 cycles, and the first transfer can happen in the
+next cycle.
+
+Release 1.0 lacks the core-side synchronizer. There, with both resets released
+at their minimum lengths, the core can leave reset before the control reset has
+cleared the request and take the power-up request as a write, so its chip must
+release ``core_rst_n`` no earlier than ``ctrl_rst_n`` (see
+``runs/reset_order.rst``).
 
 Scan
 ----
