@@ -29,3 +29,16 @@ simulate_rtl = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed 1 --thre
 # $(call simulate_netlist,TOP,FILES,LOG): cells without their timing
 simulate_netlist = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) \
 	-nospecify $(2) > $(3) 2>&1
+
+# $(call simulate_rtl_set,TOP,PARAMETER=VALUE,FILES,LOG): the same with a parameter of the bench
+simulate_rtl_set = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) -G $(2) --seed 1 --threads $(CHECK_THREADS) \
+	--no-assert $(SIM_INCLUDES) $(3) > $(4) 2>&1
+
+# $(call simulate_netlist_set,TOP,PARAMETER=VALUE,FILES,LOG)
+simulate_netlist_set = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) -G $(2) --seed 1 --threads $(CHECK_THREADS) \
+	-nospecify $(SIM_INCLUDES) $(3) > $(4) 2>&1
+
+# $(call drawn_states,rtl|netlist,OUT,TOP,FIRST,LAST,PARAMETER=VALUE,PLUSARGS,FILES): a bench from
+# drawn power-up states, each seed a run
+drawn_states = DESIGN_TOP=$(TOP) THREADS=$(CHECK_THREADS) SIM_TIMEOUT=$(SIM_TIMEOUT) tools/drawn_states.sh \
+	$(1) $(2) $(3) $(4) $(5) $(if $(6),-G $(6)) $(7) $(SIM_INCLUDES) -- $(8)
