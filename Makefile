@@ -47,7 +47,7 @@ endif
 .PHONY: all synth inverters inverters-routed floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
 	views check-pins check-views release register-ack register-reset-order signoff-checks signoff-1.0 frozen-layout \
-	x-check-netlist register-reset-order-netlist eco-ci
+	x-check-netlist register-reset-order-netlist reset-cases eco-ci
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -336,20 +336,89 @@ register-ack: $(RTL_READY)
 		|| { grep -h "FAIL\|rror" $(REGISTER_ACK)/sim.log | head -20; echo "FAIL register-ack, see $(REGISTER_ACK)/sim.log"; exit 1; }
 	@grep "^register_ack: PASS" $(REGISTER_ACK)/sim.log || { echo "FAIL register-ack: no result in $(REGISTER_ACK)/sim.log"; exit 1; }
 
-# both resets applied together for their minimum lengths, a case that the RTL fails: the core
-# leaves reset while the control side's request is still at its power-up value, so a register can
-# load a drawn write; four states from X, then the drawn power-up state of seed 59
-register-reset-order:
-	$(call need_files,$(RTL_FILES) $(REGISTER_ACK_FILES) $(HARNESS))
-	@mkdir -p $(REGISTER_ACK)
-	@status=0; timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top register_ack_tb -G RESETS_TOGETHER=1 --seed 1 \
-		--threads $(CHECK_THREADS) --no-assert $(SIM_INCLUDES) $(RTL_FILES) $(REGISTER_ACK_FILES) > $(REGISTER_ACK)/together.log 2>&1 || status=$$?; \
-	grep -h "^FAIL\|^register_ack" $(REGISTER_ACK)/together.log | head -30; \
-	timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top register_ack_tb -G RESETS_TOGETHER=1 --seed 59 --two-state=random:59 \
-		--two-state-module $(TOP) --threads $(CHECK_THREADS) --no-assert $(SIM_INCLUDES) $(RTL_FILES) $(REGISTER_ACK_FILES) \
-		> $(REGISTER_ACK)/together_59.log 2>&1 || status=$$?; \
-	grep -h "^FAIL\|^register_ack" $(REGISTER_ACK)/together_59.log | sed 's/^/drawn power-up state 59: /'; \
-	if [ $$status = 0 ]; then echo "register-reset-order: PASS"; else echo "register-reset-order: FAIL"; exit 1; fi
+# the power-up reset order: both pins low from time zero, released core first, control first or
+# together, each at its minimum length; each order from X in four states, then from drawn power-up
+# states; release 1.0's RTL fails the core-first order, and with ECO=1 that run must fail too
+RESET_ORDER := $(CHECKS_DIR)/reset_order
+RESET_ORDER_FILES = tests/models/cells.v tests/models/macros.v tests/reset_order/reset_order_tb.sv
+RESET_ORDER_SEEDS ?= 400
+register-reset-order: $(RTL_READY)
+	$(call need_files,$(RTL_FILES) $(RESET_ORDER_FILES) $(HARNESS))
+	@mkdir -p $(RESET_ORDER)
+	@status=0; for order in 0 1 2; do \
+		$(call simulate_rtl_set,reset_order_tb,RELEASE_ORDER=$$order,$(RTL_FILES) $(RESET_ORDER_FILES),$(RESET_ORDER)/order_$$order.log) \
+			|| status=1; \
+		grep -h "^FAIL" $(RESET_ORDER)/order_$$order.log | head -3; \
+		grep -q "^reset_order: PASS" $(RESET_ORDER)/order_$$order.log || status=1; \
+		echo "order $$order from X: $$(grep -h "^reset_order" $(RESET_ORDER)/order_$$order.log || echo no result)"; \
+		$(call drawn_states,rtl,$(RESET_ORDER)/drawn_$$order,reset_order_tb,1,$(RESET_ORDER_SEEDS),RELEASE_ORDER=$$order,,$(RTL_FILES) $(RESET_ORDER_FILES)) \
+			|| status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "register_reset_order: PASS, 3 orders from X and $$((3 * $(RESET_ORDER_SEEDS))) drawn power-up states"; \
+	else echo "register_reset_order: FAIL"; exit 1; fi
+ifeq ($(ECO),1)
+	@if $(call simulate_rtl_set,reset_order_tb,RELEASE_ORDER=0,$(FROZEN_RTL_FILES) $(RESET_ORDER_FILES),$(RESET_ORDER)/frozen.log); then \
+		$(call must_fail,release 1.0's RTL in the core-first order,$(RESET_ORDER)/frozen.log,FAIL register)
+endif
+
+# the same bench on the routed netlist with the platform's cell models: each order from X, then
+# from drawn states of every flop; with ECO=1, release 1.0's netlist must fail the core-first order
+RESET_ORDER_NETLIST := $(CHECKS_DIR)/reset_order_netlist
+RESET_ORDER_NETLIST_SEEDS ?= 100
+NETLIST_MODELS = $(RESET_ORDER_NETLIST)/cells_R.v $(RESET_ORDER_NETLIST)/cells_L.v $(RESET_ORDER_NETLIST)/cells_SL.v \
+	tests/models/macros.v
+register-reset-order-netlist:
+	$(call need_files,$(RESULTS)/final.v tests/reset_order/reset_order_tb.sv $(HARNESS))
+	@mkdir -p $(RESET_ORDER_NETLIST)
+	python3 scripts/cell_models.py $(PLATFORM_MODELS) $(RESET_ORDER_NETLIST)
+	python3 scripts/netlist_copy.py $(RESULTS)/final.v $(RESET_ORDER_NETLIST)/final.v
+	@status=0; for order in 0 1 2; do \
+		$(call simulate_netlist_set,reset_order_tb,RELEASE_ORDER=$$order,$(NETLIST_MODELS) $(RESET_ORDER_NETLIST)/final.v tests/reset_order/reset_order_tb.sv,$(RESET_ORDER_NETLIST)/order_$$order.log) \
+			|| status=1; \
+		grep -h "^FAIL" $(RESET_ORDER_NETLIST)/order_$$order.log | head -3; \
+		grep -q "^reset_order: PASS" $(RESET_ORDER_NETLIST)/order_$$order.log || status=1; \
+		echo "order $$order from X: $$(grep -h "^reset_order" $(RESET_ORDER_NETLIST)/order_$$order.log || echo no result)"; \
+		$(call drawn_states,netlist,$(RESET_ORDER_NETLIST)/drawn_$$order,reset_order_tb,1,$(RESET_ORDER_NETLIST_SEEDS),RELEASE_ORDER=$$order,,$(NETLIST_MODELS) $(RESET_ORDER_NETLIST)/final.v tests/reset_order/reset_order_tb.sv) \
+			|| status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "register_reset_order: PASS on $(RESULTS)/final.v, 3 orders from X and $$((3 * $(RESET_ORDER_NETLIST_SEEDS))) drawn power-up states"; \
+	else echo "register_reset_order: FAIL on $(RESULTS)/final.v"; exit 1; fi
+ifeq ($(ECO),1)
+	python3 scripts/netlist_copy.py $(FROZEN_RESULTS)/final.v $(RESET_ORDER_NETLIST)/frozen.v
+	@if $(call simulate_netlist_set,reset_order_tb,RELEASE_ORDER=0,$(NETLIST_MODELS) $(RESET_ORDER_NETLIST)/frozen.v tests/reset_order/reset_order_tb.sv,$(RESET_ORDER_NETLIST)/frozen.log); then \
+		$(call must_fail,release 1.0's netlist in the core-first order,$(RESET_ORDER_NETLIST)/frozen.log,FAIL register)
+endif
+
+# each reset alone in mid-traffic, an access in the first cycle after each reset, a reset in each
+# cycle of a register transfer, then both resets at their minimum lengths from drawn start states;
+# release 1.0's RTL fails the core reset in each core cycle of a transfer, which must show
+RESET_CASES := $(CHECKS_DIR)/reset_cases
+RESET_CASES_FILES = tests/models/cells.v tests/models/macros.v tests/reset_cases/reset_cases_tb.sv
+RESET_CASES_SEEDS ?= 400
+reset-cases: $(RTL_READY)
+	$(call need_files,$(RTL_FILES) $(RESET_CASES_FILES) $(HARNESS))
+	@mkdir -p $(RESET_CASES)
+	@$(call simulate_rtl,reset_cases_tb,$(RTL_FILES) $(RESET_CASES_FILES),$(RESET_CASES)/sim.log) \
+		|| { grep -h "^FAIL\|rror" $(RESET_CASES)/sim.log | head -20; echo "FAIL reset-cases, see $(RESET_CASES)/sim.log"; exit 1; }
+	@grep "^reset_cases: PASS" $(RESET_CASES)/sim.log || { echo "FAIL reset-cases: no result in $(RESET_CASES)/sim.log"; exit 1; }
+	@$(call drawn_states,rtl,$(RESET_CASES)/drawn,reset_cases_tb,1,$(RESET_CASES_SEEDS),,+case=minimum,$(RTL_FILES) $(RESET_CASES_FILES))
+	@echo "reset_cases: PASS, every case and $(RESET_CASES_SEEDS) drawn start states at the minimum lengths"
+ifeq ($(ECO),1)
+	@if $(call simulate_rtl,reset_cases_tb,+case=core_sweep $(FROZEN_RTL_FILES) $(RESET_CASES_FILES),$(RESET_CASES)/frozen.log); then \
+		$(call must_fail,release 1.0's RTL with a core reset in each core cycle of a transfer,$(RESET_CASES)/frozen.log,FAIL core reset in each core cycle)
+endif
+
+# no unknown control output after both resets, on the routed netlist with the platform's cell models
+X_CHECK_NETLIST := $(CHECKS_DIR)/x_check_netlist
+x-check-netlist:
+	$(call need_files,$(RESULTS)/final.v tests/x_check/x_check_tb.sv $(HARNESS))
+	@mkdir -p $(X_CHECK_NETLIST)
+	python3 scripts/cell_models.py $(PLATFORM_MODELS) $(X_CHECK_NETLIST)
+	python3 scripts/netlist_copy.py $(RESULTS)/final.v $(X_CHECK_NETLIST)/final.v
+	@$(call simulate_netlist,x_check_tb,$(SIM_INCLUDES) $(X_CHECK_NETLIST)/cells_R.v $(X_CHECK_NETLIST)/cells_L.v $(X_CHECK_NETLIST)/cells_SL.v \
+		tests/models/macros.v $(X_CHECK_NETLIST)/final.v tests/x_check/x_check_tb.sv,$(X_CHECK_NETLIST)/sim.log) \
+		|| { grep -h "FAIL\|rror" $(X_CHECK_NETLIST)/sim.log | head -20; echo "FAIL x-check-netlist, see $(X_CHECK_NETLIST)/sim.log"; exit 1; }
+	@grep "^x_check: PASS" $(X_CHECK_NETLIST)/sim.log || { echo "FAIL x-check-netlist: no result in $(X_CHECK_NETLIST)/sim.log"; exit 1; }
 
 # skew of the routed trees at SS and FF, judged against the target, and a bad case that must fail
 SKEW_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(REPORTS)/route_clocks_$(mode)_$(corner).rpt))
@@ -523,14 +592,23 @@ picture: $(RESULTS)/eco.odb
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(STAGE_BUILD)/signoff-function
 
-# continuous integration: function, the flow through detailed routing, its checks and equivalence
+function: $(RTL_READY)
+
+# continuous integration: function, the flow through detailed routing, its checks and equivalence,
+# for release 1.0 and then for the ECO of release 1.1
+ifeq ($(ECO),1)
+eco-ci: function check-chains check-route check-targets skew margins layout-checks x-check register-ack \
+	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views equivalence
+else
 ci: function inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check register-ack scan-shift \
 	views check-pins check-views equivalence
+	$(MAKE) --no-print-directory ECO=1 eco-ci
+endif
 
 # the whole sign-off run of each workload
 # RELEASE=1 applies the release bars, which compare the figures with runs/signoff.csv in place of
 # recording them, since the sign-off command refuses both in one run
-signoff-func signoff-shift: signoff-%: $(RESULTS)/final.gds $(VIEWS)/views.done
+signoff-func signoff-shift: signoff-%: $(SYNTH_DIR)/synth.v $(RESULTS)/final.gds $(VIEWS)/views.done
 	signoff run $(SIGNOFF_CONFIG) -D workload=$* -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record) \
 		--out $(STAGE_BUILD)/signoff-$*
 
@@ -543,7 +621,11 @@ SIGNOFF_STEPS := signoff-func=^SIGNOFF signoff-shift=^SIGNOFF check-floorplan=^u
 	macro-power=^macro_power: \
 	equivalence=equals.the.RTL equivalence-case=fails.as.it.should \
 	equivalence-gate-case=fails.as.it.should check-pins=^check_pins: check-views=^check_views:
-signoff: $(RESULTS)/final.gds $(VIEWS)/views.done
+ifeq ($(ECO),1)
+SIGNOFF_STEPS += register-reset-order=^register_reset_order:.PASS register-reset-order-netlist=^register_reset_order:.PASS \
+	reset-cases=^reset_cases:.PASS x-check-netlist=^x_check:.PASS
+endif
+signoff-checks: $(RESULTS)/final.gds $(VIEWS)/views.done
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/signoff_summary.txt
 	@for step in $(SIGNOFF_STEPS); do \
@@ -556,6 +638,16 @@ signoff: $(RESULTS)/final.gds $(VIEWS)/views.done
 	done
 	@cat $(LOGS)/signoff_summary.txt
 	@! grep -q "^FAIL" $(LOGS)/signoff_summary.txt
+
+# release 1.1 is the one signed off; its ECO starts from release 1.0's database, which is built first
+ifeq ($(ECO),1)
+signoff: signoff-checks
+else
+signoff:
+	$(MAKE) --no-print-directory ECO=1 signoff-checks
+
+signoff-1.0: signoff-checks
+endif
 
 # the release run: make signoff with the release bars on both whole runs
 release:

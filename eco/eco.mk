@@ -21,6 +21,9 @@ $(STAGE_BUILD)/rtl.done: $(STAGE_BUILD)/rtl.sha256
 # release 1.0's final database
 ECO_STAGE_INPUTS = $(FROZEN_RESULTS)/eco.odb $(FROZEN_RESULTS)/final.spef $(FROZEN_RESULTS)/scan_chains.txt \
 	$(STAGE_INPUTS) flow/libraries.tcl eco/reset_order.tcl
+# the thread count is pinned, so that a check that asks for fewer threads builds the same layout
+ECO_THREADS := 8
+$(RESULTS)/eco.sha256 $(RESULTS)/eco.odb: NUM_CORES := $(ECO_THREADS)
 $(RESULTS)/eco.sha256: FORCE frozen-layout
 	$(call input_hash,$(ECO_STAGE_INPUTS),$(NUM_CORES))
 

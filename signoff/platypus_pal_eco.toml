@@ -14,10 +14,12 @@ def = "$build/eco/results/final.def"
 gds = "$build/eco/results/final.gds"
 
 # the ECO adds cells on the base layers, so netlist, logic and base_layers change; the clock tree
-# keeps its cells and places and gains the synchronizer's two flops on one leaf
+# keeps its cells and places and gains the synchronizer's two flops on one leaf; the rerouted
+# nets stay on M6 and below, and the control reset net's new route takes one via to M6
 [frozen]
 start = "$build/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["u_register_port.u_control_sync.stage*"]
 reason = "release 1.0's routed layout; the two flops of the new synchronizer join a leaf of the core tree"
 
@@ -146,11 +148,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched after the first placement"
 
-# hand-off views, committed for the chip and built again by make views
+# hand-off views, committed for the chip and built again by make ECO=1 views; outline and pins are
+# frozen, so release 1.0's LEF serves, while the Liberty gains the arcs of ctrl_rst_n to core_clk
 [[rebuilt]]
 committed = "views/platypus_pal.lef"
-built = "$build/views/lef/platypus_pal.lef"
+built = "$build/eco/views/lef/platypus_pal.lef"
 
 [[rebuilt]]
-committed = "views/platypus_pal_*.lib"
-built = "$build/views/lib/platypus_pal_*.lib"
+committed = "eco/views/platypus_pal_*.lib"
+built = "$build/eco/views/lib/platypus_pal_*.lib"
