@@ -47,7 +47,7 @@ endif
 .PHONY: all synth inverters inverters-routed floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
 	views check-pins check-views release register-ack register-reset-order signoff-checks signoff-1.0 frozen-layout \
-	x-check-netlist register-reset-order-netlist reset-cases eco-ci
+	x-check-netlist register-reset-order-netlist reset-cases eco-ci function-bench
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -594,13 +594,18 @@ function:
 
 function: $(RTL_READY)
 
+# release 1.0's RTL and testbench are frozen and locked, so CI runs its bench alone and leaves its
+# coverage and mutants, which cannot change, to make function and the whole runs
+function-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(STAGE_BUILD)/signoff-function
+
 # continuous integration: function, the flow through detailed routing, its checks and equivalence,
 # for release 1.0 and then for the ECO of release 1.1
 ifeq ($(ECO),1)
 eco-ci: function check-chains check-route check-targets skew margins layout-checks x-check register-ack \
 	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views equivalence
 else
-ci: function inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check register-ack scan-shift \
+ci: function-bench inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check register-ack scan-shift \
 	views check-pins check-views equivalence
 	$(MAKE) --no-print-directory ECO=1 eco-ci
 endif

@@ -1,9 +1,10 @@
 # release 1.1: the reset-order fix as an ECO on release 1.0's routed database; the Makefile includes
 # this with ECO=1, where RESULTS, REPORTS and LOGS lie under $(BUILD)/eco
 
-# release 1.0's layout, as the frozen flow builds it
+# release 1.0's layout, as the frozen flow builds it at its own thread count
+FROZEN_THREADS := 8
 frozen-layout:
-	$(MAKE) --no-print-directory ECO= gds
+	$(MAKE) --no-print-directory ECO= NUM_CORES=$(FROZEN_THREADS) gds
 
 # the RTL of release 1.1: a copy of rtl/ with the fix's patch
 ECO_PATCH := eco/reset_order.patch
