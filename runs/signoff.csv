@@ -41,3 +41,45 @@ platypus_pal-shift,synth_cells,102277
 platypus_pal-shift,timed_endpoints,113140
 platypus_pal-shift,unit_cycles_times_lanes,1040
 platypus_pal-shift,wire_length_um,1.11376e+06
+platypus_pal_eco-func,bench_cycles,10822
+platypus_pal_eco-func,bench_lanes,2
+platypus_pal_eco-func,bench_shift_end_ns,2023
+platypus_pal_eco-func,bench_shift_start_ns,18
+platypus_pal_eco-func,bench_unit_cycles,520
+platypus_pal_eco-func,bench_workload_end_ns,9302
+platypus_pal_eco-func,bench_workload_start_ns,2372
+platypus_pal_eco-func,cell_area_um2,20418.9
+platypus_pal_eco-func,core_area_um2,39666.5
+platypus_pal_eco-func,die_area_um2,72055.7
+platypus_pal_eco-func,excepted_endpoints,732
+platypus_pal_eco-func,exceptions,14
+platypus_pal_eco-func,hold_slack_ns,0.012499
+platypus_pal_eco-func,max_delays_ns,5.952
+platypus_pal_eco-func,period_ns,0.952
+platypus_pal_eco-func,power_mw,108.127
+platypus_pal_eco-func,setup_slack_ns,0.016747
+platypus_pal_eco-func,synth_cells,102134
+platypus_pal_eco-func,timed_endpoints,113148
+platypus_pal_eco-func,unit_cycles_times_lanes,1040
+platypus_pal_eco-func,wire_length_um,1.11383e+06
+platypus_pal_eco-shift,bench_cycles,10822
+platypus_pal_eco-shift,bench_lanes,2
+platypus_pal_eco-shift,bench_shift_end_ns,2023
+platypus_pal_eco-shift,bench_shift_start_ns,18
+platypus_pal_eco-shift,bench_unit_cycles,520
+platypus_pal_eco-shift,bench_workload_end_ns,9302
+platypus_pal_eco-shift,bench_workload_start_ns,2372
+platypus_pal_eco-shift,cell_area_um2,20418.9
+platypus_pal_eco-shift,core_area_um2,39666.5
+platypus_pal_eco-shift,die_area_um2,72055.7
+platypus_pal_eco-shift,excepted_endpoints,732
+platypus_pal_eco-shift,exceptions,14
+platypus_pal_eco-shift,hold_slack_ns,0.012499
+platypus_pal_eco-shift,max_delays_ns,5.952
+platypus_pal_eco-shift,period_ns,0.952
+platypus_pal_eco-shift,power_mw,39.2459
+platypus_pal_eco-shift,setup_slack_ns,0.016747
+platypus_pal_eco-shift,synth_cells,102134
+platypus_pal_eco-shift,timed_endpoints,113148
+platypus_pal_eco-shift,unit_cycles_times_lanes,1040
+platypus_pal_eco-shift,wire_length_um,1.11383e+06
