@@ -13,7 +13,14 @@ Views
 ``make views`` writes every view from the routed database into
 ``build/views/``. The LEF and the two Liberty files are small and are committed
 in ``views/``. The sign-off run rebuilds them and compares them with the
-committed copies.
+committed copies. ``make ECO=1 views`` writes the views of release 1.1 from the
+ECO's routed database into ``build/eco/views/``. Its LEF equals 1.0's, since
+outline and pins are frozen, and its Liberty files, which add the arcs of
+``ctrl_rst_n`` to ``core_clk``, are committed in ``eco/views/``. The figures
+of this manual were measured on release 1.0. On release 1.1 the model
+differences and the clock latencies move by at most 0.1 ps (``make ECO=1
+check-views`` and ``make ECO=1 skew``), and the Resets section gives what
+differs.
 
 .. list-table::
    :header-rows: 1
@@ -419,23 +426,29 @@ Resets
 
 ``core_rst_n`` and ``ctrl_rst_n`` are active low and asynchronous at the pins.
 Each is synchronized in its own domain by two flops and applied synchronously.
-Each must be held low for at least 4 cycles of its own clock. The block sees a
-reset 2 or 3 cycles after the pin falls and leaves it within 3 cycles after the
-pin rises. The SDC bounds each pin's path to its synchronizer by one core
-period (952 ps in func, one shift period in shift) with no hold check. What a
-reset clears is given in the specification.
+Each must be held low for at least 4 periods of its own clock (3.81 ns and 40
+ns), at any phase. The block sees a reset 2 or 3 cycles after the pin falls and
+leaves it within 3 cycles after the pin rises. The SDC bounds each pin's path
+to its synchronizers by one core period (952 ps in func, one shift period in
+shift) with no hold check. What a reset clears is given in the specification.
 
-At power-up the chip must release ``core_rst_n`` no earlier than
-``ctrl_rst_n``, with both held low for at least 4 control cycles (40 ns). The
-register port's request reaches the core through a synchronizer without reset,
-and its address and data are held without reset. If the core leaves reset
-before the control reset has cleared the request, the core can take the
-power-up contents as a write, and a read-write
-register then holds a random value instead of its reset value. With both resets
-released after their own minimum lengths, this happened in 5 of 400 drawn
-power-up states of the RTL (``make register-reset-order``). A later reset of
-either domain alone is not affected, since the request is then in a known
-state.
+Release 1.1 also synchronizes ``ctrl_rst_n`` in the core domain, and the core
+takes no register request while that synchronizer reads the pin low. At
+power-up both pins must be low from the time the supplies are up. They can then
+be released in either order or together, each after its minimum length, and
+every register reads its reset value. Later, either reset can be applied alone
+or both together, in any cycle. The Liberty models of 1.1 therefore have setup
+and hold arcs of ``ctrl_rst_n`` against ``core_clk`` as well as ``ctrl_clk``.
+
+Release 1.0 needs a stricter rule at power-up: the chip must release
+``core_rst_n`` no earlier than ``ctrl_rst_n``, with both held low for at least 4
+control cycles (40 ns). There the register port's request reaches the core
+through a synchronizer without reset, and its address and data are held without
+reset. If the core leaves reset before the control reset has cleared the
+request, the core can take the power-up contents as a write, and a read-write
+register then holds a random value instead of its reset value (5 of 400 drawn
+power-up states of the RTL, ``runs/reset_order.rst``). A later reset of either
+domain alone is not affected, since the request is then in a known state.
 
 Modes
 -----

@@ -1,6 +1,48 @@
 Platypus-PAL release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 mends the power-up reset fault of release 1.0 by an ECO on 1.0's
+routed database, so the chip keeps 1.0's outline, pins, placement and closure.
+The RTL change and the layout script are in ``eco/``, ``make ECO=1`` builds the
+ECO from the database that ``make gds`` builds, and
+``signoff/platypus_pal_eco.toml`` signs it off with the same limits
+(``runs/eco_reset_order.rst``).
+
+What changed for the chip:
+
+- The reset rule of 1.0 is withdrawn. At power-up both reset pins are low from
+  the time the supplies are up and can be released in either order or
+  together, each after its minimum length (4 periods of its own clock).
+- The control reset pin also passes a synchronizer in the core domain, and a
+  core reset no longer repeats a register access that the core has already
+  performed; the specification gives what each reset does to an access.
+- Netlist: five cells were added (two scan flops of that synchronizer, an
+  inverter, an OR2 and an AOI21) in free sites beside the register port, and
+  twelve nets were routed again. 1.0 has no spare cells, so this is an
+  all-layer ECO: the base layers change where the new cells stand, and M7 to
+  M9 and the vias above M6 are unchanged. No cell of 1.0 moved. Chain 7 holds
+  the two new flops and grows from 1,715 to 1,717 flops.
+- Timing arcs: the Liberty models (``eco/views/``) add setup and hold arcs of
+  ``ctrl_rst_n`` against ``core_clk``. Timing and power moved as the table of
+  ``runs/eco_reset_order.rst`` gives: setup at SS +16.7 ps func and +62.9 ps
+  shift, hold +12.5 ps func FF and +13.5 ps shift FF, internal hold margins
+  13.7 ps (14.2 ps on 1.0), power and static drop unchanged (estimates). The
+  port budgets start 2.1 ps earlier, because the SDC counts them from the core
+  tree's mean arrival, which the two new sinks moved.
+- The Liberty hold optimism at ``scan_in`` with a BUFx4 driver, measured again
+  on 1.1 (``make ECO=1 check-views``), is up to 13.7 ps (13.6 ps on 1.0), with
+  setup up to 18.6 ps pessimistic, as before.
+
+What did not change: the outline, the pins and their order, the LEF (equal to
+1.0's byte for byte), the power grid, the clock tree apart from the two new
+sinks on one leaf, and every other cell's place.
+
+Release 1.1 is not released yet: its release run, one ``make release`` from a
+fresh clone of its commit into an empty build folder, has not been run.
+
 Release 1.0
 -----------
 
@@ -71,7 +113,7 @@ Known limitations
   as a write (5 of 400 drawn power-up states, ``make register-reset-order``,
   which fails). The RTL does not meet the interface's rule that both resets may
   be applied together. The chip must release ``core_rst_n`` no earlier than
-  ``ctrl_rst_n`` (see the integration notes).
+  ``ctrl_rst_n`` (see the integration notes). Release 1.1 mends it.
 
 Changes after 1.0
 ~~~~~~~~~~~~~~~~~

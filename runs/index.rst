@@ -224,3 +224,33 @@ Runs
      -
      -
      -
+   * - review of the reset fix, first proposal with two more flops (``eco_reset_order.rst``)
+     - before d48748e (RTL patch)
+     - RTL simulation of the register port, a core reset repeats an acknowledged access
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.1 ECO stage on 1.0's database (``eco_reset_order.rst``)
+     - d48748e, layout as at f91dcdd
+     - detailed route, fill, GDS; 5 cells added, 12 nets routed again
+     - +15.5 (flow, func SS)
+     - 0
+     - +13.6 (flow, func FF)
+     - 0
+     - 0
+     - 122,749
+     - 46,508
+   * - release 1.1 whole runs with ``--record`` (``eco_reset_order.rst``)
+     - 8bc15d1 (configuration), layout as at f91dcdd
+     - SIGNOFF PASS both workloads, every project check passes
+     - +16.7 (func SS)
+     - 0
+     - +12.5 (func FF)
+     - 0
+     - 0
+     - 122,749
+     - 46,508
