@@ -24,7 +24,7 @@ ECO_STAGE_INPUTS = $(FROZEN_RESULTS)/eco.odb $(FROZEN_RESULTS)/final.spef $(FROZ
 	$(STAGE_INPUTS) flow/libraries.tcl eco/reset_order.tcl
 # the thread count is pinned, so that a check that asks for fewer threads builds the same layout
 ECO_THREADS := 8
-$(RESULTS)/eco.sha256 $(RESULTS)/eco.odb: NUM_CORES := $(ECO_THREADS)
+$(RESULTS)/eco.sha256 $(RESULTS)/eco.odb: override NUM_CORES := $(ECO_THREADS)
 $(RESULTS)/eco.sha256: FORCE frozen-layout
 	$(call input_hash,$(ECO_STAGE_INPUTS),$(NUM_CORES))
 
