@@ -242,7 +242,8 @@ the proposed change.
      - The specification's Resets section says what the control reset does
        on the core side. A shortened acknowledge either completes the transfer
        with stable read data or loses it, as an interrupted access may be.
-     - locked bench ``test=ctrl_reset`` on release 1.1's RTL and netlists
+     - ``make ECO=1 reset-cases`` (``control_traffic``, ``control_sweep``) and
+       the testbench's ``test=ctrl_reset`` on release 1.1's RTL and netlists
    * - T5
      - The new path from ``ctrl_rst_n`` to the core synchronizer needs a timing
        bound, and no chain may end on the synchronizer's first stage.

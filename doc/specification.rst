@@ -378,7 +378,7 @@ release 1.1 the control reset pin also passes a two-flop synchronizer in the
 core domain (``u_register_port.u_control_sync``), and the core takes a register
 request only while that synchronizer reads the pin high. Until the control reset
 takes effect, the request and the held address and data keep their power-up
-values, and this keeps the core from taking them.
+values, which the core must not take.
 
 Either reset can be applied alone or both together, in any cycle. At power-up
 both pins are low from the time the supplies are up, and they can be released
