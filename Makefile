@@ -162,7 +162,11 @@ else
 include eco/eco.mk
 endif
 
-$(RESULTS)/final.gds: $(RESULTS)/eco.odb scripts/merge_gds.py
+# the GDS holds the dates of its writing, so what depends on it hashes the GDS's inputs instead
+$(RESULTS)/gds.sha256: FORCE $(RESULTS)/eco.odb
+	$(call input_hash,$(RESULTS)/final.def scripts/merge_gds.py,)
+
+$(RESULTS)/final.gds: $(RESULTS)/gds.sha256
 	python3 scripts/merge_gds.py $(RESULTS)/final.def $@ > $(LOGS)/gds.log 2>&1 || { cat $(LOGS)/gds.log; exit 1; }
 	@tail -2 $(LOGS)/gds.log
 
@@ -495,7 +499,7 @@ VIEW_SCRIPTS := scripts/views_physical.tcl scripts/abstract_lef.py scripts/abstr
 	scripts/chain_description.py scripts/south_pins.py scripts/view_timing.tcl scripts/delivered_sdc.py \
 	scripts/merge_liberty.py
 VIEW_INPUTS = $(RESULTS)/eco.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef \
-	$(RESULTS)/final.gds $(RESULTS)/scan_chains.txt $(SDC) $(SHIFT_SDC) flow/config.mk flow/libraries.tcl \
+	$(RESULTS)/gds.sha256 $(RESULTS)/scan_chains.txt $(SDC) $(SHIFT_SDC) flow/config.mk flow/libraries.tcl \
 	flow/parasitics.tcl $(VIEW_SCRIPTS)
 $(VIEWS)/inputs.sha256: FORCE $(RESULTS)/final.gds
 	$(call input_hash,$(VIEW_INPUTS),$(TOP))
