@@ -41,8 +41,8 @@ as ``make gds`` builds it. A rebuild of 830b114 into an empty build folder
 gave the final DEF of release 1.0 byte for byte (MD5
 67c649e2b3df536e1bc93739da73148f). The frozen design's inputs (``rtl/``,
 ``constraints/``, ``flow/``, ``design.json`` and the synthesis scripts) are
-unchanged since, and later builds found every stage's input hash equal. It finds every object by
-name and connection: the request synchronizer's last stage, the gate that forms
+unchanged since, and later builds found every stage's input hash equal. The
+script finds every object by name and connection: the request synchronizer's last stage, the gate that forms
 ``core_ack``'s next state, the core reset net behind it, the input buffer of
 ``ctrl_rst_n``, and the clock leaf of the request synchronizer, which it traces
 to the rise root through buffers only, so that no clock gate controls it. It
@@ -93,6 +93,13 @@ The stage reported::
 No repair was needed. The worst shift hold at FF is now the new scan link from
 the request synchronizer into ``u_control_sync.stage1`` (13.7 ps in the flow,
 above the ECO margin of 12 ps).
+
+The ECO's constraints are the frozen SDC of each mode, with no change. Both
+modes bound every path from ``ctrl_rst_n`` by one core period (one shift period
+in shift) with no hold check, and that covers the new path into
+``u_control_sync.stage1``. The ECO configuration lists that path as a crossing
+of its own (a synchronizer in the core domain), and sign-off's ``crossings``,
+``exceptions`` and ``constrained`` checks pass.
 
 Proof and frozen figures
 ------------------------
@@ -201,6 +208,14 @@ project checks with ``ECO=1`` on that layout.
      - 4.51 %, 10.5 %
      - 4.51 %, 10.5 %
 
+Both whole runs were then repeated with the release bars (``--release``) in
+the same build folder, each in its own output folder. Both passed with every
+figure equal to the recorded one::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS platypus_pal_eco-func: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS platypus_pal_eco-shift: 31 passed; not applicable: antenna, levels, faults
+
 Setup at func SS moved by +2.1 ps on the same path (``index_ready`` into
 ``u_packer.index_data[50]``), which the ECO did not touch. The SDC counts each
 core-clock port budget from the register whose clock arrival lies nearest the
@@ -218,7 +233,8 @@ Not done here
 -------------
 
 The release run of 1.1, one ``make release`` from a fresh clone of the 1.1
-commit into an empty build folder, has not been run. The two-state draw of the
+commit into an empty build folder, has not been run. The whole runs with the
+release bars above ran in the working build folder, not in such a clone. The two-state draw of the
 netlist, which runs at 106 s a simulation, was tried by hand on 40 seeds of
 1.0's netlist (one wrong) and is not part of the targets, which draw the flops'
 tables instead.

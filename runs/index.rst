@@ -254,3 +254,13 @@ Runs
      - 0
      - 122,749
      - 46,508
+   * - release 1.1 whole runs with the release bars (``eco_reset_order.rst``)
+     - 0e3a913, layout as at f91dcdd
+     - SIGNOFF PASS both workloads with the release bars, record compared
+     - +16.7 (func SS)
+     - 0
+     - +12.5 (func FF)
+     - 0
+     - 0
+     - 122,749
+     - 46,508

@@ -26,18 +26,21 @@ pins, LEF and every cell of 1.0 stay where they were. What changed for the chip
 is in `doc/release_notes.rst`.
 
 Release 1.1 is not released yet. Both workloads of its sign-off configuration,
-`signoff/platypus_pal_eco.toml`, pass the whole sign-off run (SIGNOFF PASS,
-30 checks passed, 4 not applicable), and every project check passes, on the
-layout that commit f91dcdd builds (final DEF MD5 c0b8a7a8). Those whole runs
-recorded their figures (`--record`); the release bars and the release run, one
-`make release` from a fresh clone into an empty build folder, remain. The table
-gives the targets against these runs: "whole runs" are the two runs of
-`signoff run signoff/platypus_pal_eco.toml --record` on that layout, and
-"checks" are the project checks with `ECO=1` on it. SRAM figures are estimates.
+`signoff/platypus_pal_eco.toml`, pass the whole sign-off run, and every project
+check passes, on the layout that commit f91dcdd builds (final DEF MD5
+c0b8a7a8). The whole runs first recorded their figures (`--record`, SIGNOFF
+PASS, 30 checks passed, 4 not applicable), then passed again with the release
+bars (`--release`, SIGNOFF PASS, 31 checks passed with the record compared, 3
+not applicable, nothing open), in the same build folder. The release run, one
+`make release` from a fresh clone into an empty build folder, remains. The
+table gives the targets against these runs: "whole runs" are the runs of
+`signoff run signoff/platypus_pal_eco.toml` on that layout, whose figures were
+the same with both options, and "checks" are the project checks with `ECO=1`
+on it. SRAM figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, function and shift workloads | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (antenna, levels, faults, record) | whole runs |
+| Sign-off verdict, function and shift workloads | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks pass, 3 not applicable (antenna, levels, faults), lock and record compared | whole runs with `--release` |
 | Frozen database | ports, pins, pin order, outline, placement, clock tree and V6 to M9 unchanged | 13 of 13 frozen items pass; 5 cells added, 0 removed, 0 moved, 12 nets rerouted | sign-off `frozen` and `goals`, whole runs |
 | Project checks of `make signoff` | all pass | 19 of 19 pass: 1.0's 15 and the four reset checks (`build/eco/logs/signoff_summary.txt`, `macro-power` on the whole runs) | checks |
 | Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16.7 ps func SS (port path `index_ready`), +62.9 shift SS; TNS 0 | sign-off `slack`, whole runs |
@@ -59,7 +62,7 @@ gives the targets against these runs: "whole runs" are the two runs of
 
 Closed in 1.1: the reset-order fault (design review T1) and the repeated
 register access after a core reset (T2), with the integration rule of 1.0
-withdrawn. Open: the release bars and the release run of 1.1. `signoff/pending`
+withdrawn. Open: the release run of 1.1 from a fresh clone. `signoff/pending`
 is empty. Outside sign-off, the limitations of `doc/release_notes.rst` stand.
 
 ## Release 1.0
