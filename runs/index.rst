@@ -255,7 +255,7 @@ Runs
      - 122,749
      - 46,508
    * - release 1.1 whole runs with the release bars (``eco_reset_order.rst``)
-     - 0e3a913, layout as at f91dcdd
+     - 8bc15d1 (configuration), layout as at f91dcdd
      - SIGNOFF PASS both workloads with the release bars, record compared
      - +16.7 (func SS)
      - 0
