@@ -122,8 +122,8 @@ mutants and coverage on the patched RTL, the reset-order and reset-case benches
 on the RTL and the routed netlist, chains, scan shift, skew, margins, views and
 the equivalence of the ECO's netlist to the patched RTL. 1.0's coverage and
 mutants are left to `make function`, since its RTL and bench are locked. A dry
-run of `.ci/run` in a fresh clone of f91dcdd, with a cache of earlier builds and
-beside a whole sign-off run, took 36 minutes.
+run of `.ci/run` in a fresh clone of ccdbf0b, with a cache of earlier builds and
+nothing else running, took 23 minutes.
 
 `make gds` rebuilds release 1.0's layout stages from the committed files, and
 `make ECO=1 gds` its ECO on top; `ECO=1` puts every result under
