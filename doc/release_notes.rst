@@ -40,11 +40,11 @@ What did not change: the outline, the pins and their order, the LEF (equal to
 1.0's byte for byte), the power grid, the clock tree apart from the two new
 sinks on one leaf, and every other cell's place.
 
-Both workloads of the ECO's configuration pass the whole sign-off run with the
-release bars (SIGNOFF PASS, record compared, nothing open), and every project
-check passes. Release 1.1 is not released yet: its release run, one ``make
-release`` from a fresh clone of its commit into an empty build folder, has not
-been run.
+Release 1.1 is commit 94ba71f. Its release run, one ``make release`` from a
+fresh clone of that commit into an empty build folder (``runs/release_1.1.rst``),
+gives SIGNOFF PASS for both workloads of the ECO's configuration with the
+release bars: the locked limits and the record compared, nothing open, and all
+19 project checks pass.
 
 Release 1.0
 -----------

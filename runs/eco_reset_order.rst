@@ -232,9 +232,9 @@ estimates.
 Not done here
 -------------
 
-The release run of 1.1, one ``make release`` from a fresh clone of the 1.1
-commit into an empty build folder, has not been run. The whole runs with the
-release bars above ran in the working build folder, not in such a clone. The two-state draw of the
+The whole runs with the release bars above ran in the working build folder;
+the release run of 1.1, from a fresh clone into an empty build folder, is
+recorded in ``release_1.1.rst``. The two-state draw of the
 netlist, which runs at 106 s a simulation, was tried by hand on 40 seeds of
 1.0's netlist (one wrong) and is not part of the targets, which draw the flops'
 tables instead.

@@ -25,45 +25,43 @@ on the database that `make gds` builds (`runs/eco_reset_order.rst`). Outline,
 pins, LEF and every cell of 1.0 stay where they were. What changed for the chip
 is in `doc/release_notes.rst`.
 
-Release 1.1 is not released yet. Both workloads of its sign-off configuration,
-`signoff/platypus_pal_eco.toml`, pass the whole sign-off run, and every project
-check passes, on the layout that commit f91dcdd builds (final DEF MD5
-c0b8a7a8). The whole runs first recorded their figures (`--record`, SIGNOFF
-PASS, 30 checks passed, 4 not applicable), then passed again with the release
-bars (`--release`, SIGNOFF PASS, 31 checks passed with the record compared, 3
-not applicable, nothing open), in the same build folder. The release run, one
-`make release` from a fresh clone into an empty build folder, remains. The
-table gives the targets against these runs: "whole runs" are the runs of
-`signoff run signoff/platypus_pal_eco.toml` on that layout, whose figures were
-the same with both options, and "checks" are the project checks with `ECO=1`
-on it. SRAM figures are estimates.
+Release 1.1 is commit 94ba71f. Both workloads of its sign-off configuration,
+`signoff/platypus_pal_eco.toml`, passed the whole sign-off run with the release
+bars (SIGNOFF PASS, 31 checks passed with the lock and the record compared, 3
+not applicable, nothing open), and all 19 project checks passed, in one
+uninterrupted `make release` from a fresh clone of 94ba71f into an empty build
+folder (`runs/release_1.1.rst`, 1 h 43 min on 15 cores). Its layout is the one
+built since f91dcdd (final DEF MD5 c0b8a7a8). The table gives the targets
+against that run: "release run" names its whole runs of `signoff run
+signoff/platypus_pal_eco.toml --release` and "release checks" its project
+checks with `ECO=1`. Every figure equals that of the earlier 1.1 runs in the
+working build folder. SRAM figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, function and shift workloads | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks pass, 3 not applicable (antenna, levels, faults), lock and record compared | whole runs with `--release` |
-| Frozen database | ports, pins, pin order, outline, placement, clock tree and V6 to M9 unchanged | 13 of 13 frozen items pass; 5 cells added, 0 removed, 0 moved, 12 nets rerouted | sign-off `frozen` and `goals`, whole runs |
-| Project checks of `make signoff` | all pass | 19 of 19 pass: 1.0's 15 and the four reset checks (`build/eco/logs/signoff_summary.txt`, `macro-power` on the whole runs) | checks |
-| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16.7 ps func SS (port path `index_ready`), +62.9 shift SS; TNS 0 | sign-off `slack`, whole runs |
+| Sign-off verdict, function and shift workloads | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks pass, 3 not applicable (antenna, levels, faults), lock and record compared | release run |
+| Frozen database | ports, pins, pin order, outline, placement, clock tree and V6 to M9 unchanged | 13 of 13 frozen items pass; 5 cells added, 0 removed, 0 moved, 12 nets rerouted | sign-off `frozen` and `goals`, release run |
+| Project checks of `make signoff` | all pass | 19 of 19 pass: 1.0's 15 and the four reset checks (`build/eco/logs/signoff_summary.txt`, `macro-power` on the whole runs) | release checks |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16.7 ps func SS (port path `index_ready`), +62.9 shift SS; TNS 0 | sign-off `slack`, release run |
 | Hold at SS and FF, both modes | slack >= 0 | +30.9 ps at SS, +12.5 func FF (port path `reg_wdata`), +13.5 shift FF | as above |
-| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.9 ps; hold +13.7 ps func FF and shift FF (flow timing, extracted) | `make ECO=1 margins`, checks |
-| Reset order at power-up | every register at its reset value, either order | 3 orders from X and 1,200 drawn states on the RTL, 300 on the routed netlist, pass; release 1.0 fails | `make ECO=1 register-reset-order`, `register-reset-order-netlist`, checks |
-| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 | sign-off `goals`, whole runs |
-| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 122,749 standard cells routed (102,277 synthesized for 1.0) | sign-off `placement`, whole runs |
-| Die area (outline) | at most 72,700 um2 | 72,056 um2, 379.62 x 189.81 um (2:1) | sign-off `goals`, whole runs |
-| Skew, core domain in func / each shift group | <= 60 ps | 25.5 / 21.6 (rise) and 19.5 (fall) ps at SS; 20.9 / 23.6 and 16.7 at FF | `make ECO=1 skew`, checks |
-| SLVT share | <= 32 % of cells | 10.5 % | `make ECO=1 check-targets`, checks |
-| Hold buffers | < 7 % of cell area | 4.51 % | `make ECO=1 check-targets`, checks |
-| Scan chains | 16, within two flops | 1,715 to 1,717 flops, groups of 13,726 and 13,731; every chain shifted on the routed netlist | `make ECO=1 check-chains` and `scan-shift`, checks |
-| Routing | no overflow, no marker | router markers 0, unrouted nets 0, sign-off `routing` and `drc` pass (DRC on 145 of 722 windows) | ECO stage and whole runs |
-| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.2 mW (estimates) | sign-off `power` and `ir`, whole runs |
-| Testbench, coverage, mutants on the patched RTL | pass, 90 %, 85 % and 70 % | 17 bench items and 24 gate-simulation items pass; coverage and mutants pass | sign-off, whole runs |
-| Equivalence, LVS | pass | sign-off `equiv`, `rtl` and `lvs` pass; the ECO's routed netlist is proved equal to the patched RTL | sign-off and `make ECO=1 equivalence`, checks |
-| Hand-off views | committed views equal the rebuilt ones; models within 2 ps of flat timing; pins agree | sign-off `rebuilt` passes (LEF equal to 1.0's, Liberty in `eco/views/`); largest model difference 1.18 ps; 546 pins agree | sign-off `rebuilt`, `make ECO=1 check-views`, `check-pins`, checks |
+| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.9 ps; hold +13.7 ps func FF and shift FF (flow timing, extracted) | `make ECO=1 margins`, release checks |
+| Reset order at power-up | every register at its reset value, either order | 3 orders from X and 1,200 drawn states on the RTL, 300 on the routed netlist, pass; release 1.0 fails | `make ECO=1 register-reset-order`, `register-reset-order-netlist`, release checks |
+| Unit interval x lanes | <= 1120 cycles | 520 x 2 = 1040 | sign-off `goals`, release run |
+| Lanes, size | 2 to 4, about 83,000 cells | LANES = 2; 122,749 standard cells routed (102,277 synthesized for 1.0) | sign-off `placement`, release run |
+| Die area (outline) | at most 72,700 um2 | 72,056 um2, 379.62 x 189.81 um (2:1) | sign-off `goals`, release run |
+| Skew, core domain in func / each shift group | <= 60 ps | 25.5 / 21.6 (rise) and 19.5 (fall) ps at SS; 20.9 / 23.6 and 16.7 at FF | `make ECO=1 skew`, release checks |
+| SLVT share | <= 32 % of cells | 10.5 % | `make ECO=1 check-targets`, release checks |
+| Hold buffers | < 7 % of cell area | 4.51 % | `make ECO=1 check-targets`, release checks |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops, groups of 13,726 and 13,731; every chain shifted on the routed netlist | `make ECO=1 check-chains` and `scan-shift`, release checks |
+| Routing | no overflow, no marker | router markers 0, unrouted nets 0, sign-off `routing` and `drc` pass (DRC on 145 of 722 windows) | ECO stage, release run |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.2 mW (estimates) | sign-off `power` and `ir`, release run |
+| Testbench, coverage, mutants on the patched RTL | pass, 90 %, 85 % and 70 % | 17 bench items and 24 gate-simulation items pass; coverage and mutants pass | sign-off, release run |
+| Equivalence, LVS | pass | sign-off `equiv`, `rtl` and `lvs` pass; the ECO's routed netlist is proved equal to the patched RTL | sign-off and `make ECO=1 equivalence`, release checks |
+| Hand-off views | committed views equal the rebuilt ones; models within 2 ps of flat timing; pins agree | sign-off `rebuilt` passes (LEF equal to 1.0's, Liberty in `eco/views/`); largest model difference 1.18 ps; 546 pins agree | sign-off `rebuilt`, `make ECO=1 check-views`, `check-pins`, release checks |
 
 Closed in 1.1: the reset-order fault (design review T1) and the repeated
 register access after a core reset (T2), with the integration rule of 1.0
-withdrawn. Open: the release run of 1.1 from a fresh clone. `signoff/pending`
-is empty. Outside sign-off, the limitations of `doc/release_notes.rst` stand.
+withdrawn. `signoff/pending` is empty. Outside sign-off, the limitations of `doc/release_notes.rst` stand.
 
 ## Release 1.0
 
