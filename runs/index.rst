@@ -274,3 +274,13 @@ Runs
      - 0
      - 122,749
      - 46,508
+   * - release 1.1 repeated on a replacement machine (``release_1.1.rst``)
+     - 94ba71f, layout as at f91dcdd
+     - SIGNOFF PASS both workloads with the release bars, every project check passes
+     - +16.7 (func SS)
+     - 0
+     - +12.5 (func FF)
+     - 0
+     - 0
+     - 122,749
+     - 46,508

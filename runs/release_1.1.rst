@@ -235,3 +235,53 @@ folder) against the release run:
 
 Every figure that both report is equal. The README's release 1.1 section now
 names this run.
+
+Repeated on a replacement machine
+---------------------------------
+
+The build machine was replaced after this run, and its build folders went with
+it. ``make release`` was therefore run once more, from a fresh clone of
+94ba71f beside the working checkout into an empty build folder, on the
+replacement machine (same kind: 15 cores, the same tools). It ran from 13:01 to
+16:14 UTC on 2026-12-24, 11,579 s, with exit status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+   * - RTL patch and synthesis of 1.1; release 1.0's synthesis, layout stages and GDS
+     - 8
+     - 10 min
+   * - the ECO stage on 1.0's routed database, its GDS, ``make ECO=1 views``
+     - 8 and 4
+     - 6 min
+   * - ``signoff-func`` (``signoff run --release``)
+     - 12
+     - 56 min
+   * - ``signoff-shift`` (``signoff run --release``)
+     - 12
+     - 79 min
+   * - the 19 project checks
+     - 4
+     - 41 min
+
+Each step took longer than on the first machine, with no other run beside it
+until 16:01, when a dry run of the continuous-integration script started
+beside the last four project checks. The cause of the slower sign-off steps was
+not looked into.
+
+The results are those of the run above. Release 1.0's final DEF (MD5
+67c649e2b3df536e1bc93739da73148f) and the ECO's final DEF (MD5
+c0b8a7a8ca6b68ba75022b85ebc27b17) were rebuilt byte-equal. Both whole runs
+gave SIGNOFF PASS, 31 passed, not applicable antenna, levels and faults, with
+``lock`` 2 of 2 and ``record`` 23 of 23 items passed, ``release`` true and
+nothing under ``not_run``. The setup and hold slacks at SS, TT and FF in both
+modes, the power and static drop of both workloads and the clock and port skew
+in ``report.json`` equal the figures above; the other figures of
+``report.json`` were not compared one by one, beyond the ``record`` check. All
+19 project checks passed with the same summary lines as above, the
+BUFx4 hold optimism at ``scan_in`` was 13.72 ps again, and the equivalence
+checker's diagnosis of the damaged port netlist named 12,147 registers left
+unknown, as the earlier runs in the working build folder did.

@@ -30,7 +30,8 @@ Release 1.1 is commit 94ba71f. Both workloads of its sign-off configuration,
 bars (SIGNOFF PASS, 31 checks passed with the lock and the record compared, 3
 not applicable, nothing open), and all 19 project checks passed, in one
 uninterrupted `make release` from a fresh clone of 94ba71f into an empty build
-folder (`runs/release_1.1.rst`, 1 h 43 min on 15 cores). Its layout is the one
+folder (`runs/release_1.1.rst`, 1 h 43 min on 15 cores; a repeat on a
+replacement machine gave the same verdicts and figures in 3 h 13 min). Its layout is the one
 built since f91dcdd (final DEF MD5 c0b8a7a8). The table gives the targets
 against that run: "release run" names its whole runs of `signoff run
 signoff/platypus_pal_eco.toml --release` and "release checks" its project
