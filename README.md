@@ -122,7 +122,11 @@ on the RTL and the routed netlist, chains, scan shift, skew, margins, views and
 the equivalence of the ECO's netlist to the patched RTL. 1.0's coverage and
 mutants are left to `make function`, since its RTL and bench are locked. A dry
 run of `.ci/run` in a fresh clone of ccdbf0b, with a cache of earlier builds and
-nothing else running, took 23 minutes.
+nothing else running, took 23 minutes. On the replacement build machine, a dry
+run in a fresh clone of 45c65d4 with an empty cache took 73 minutes, its first
+13 beside the last checks of a release run; that is within the 180-minute limit
+but well over the 30 minutes aimed at, and the slower steps were not looked
+into.
 
 `make gds` rebuilds release 1.0's layout stages from the committed files, and
 `make ECO=1 gds` its ECO on top; `ECO=1` puts every result under
