@@ -1,9 +1,14 @@
 BUILD ?= build
 # ECO=1 selects release 1.1, the reset-order ECO of eco/ on release 1.0's routed database, with a
 # build folder, a sign-off configuration and RTL of its own; the frozen design keeps BUILD
+# ECO=2 selects release 1.2, the port-buffer and spare-cell ECO of eco/release_1.2/ on release 1.1's
+# routed database, with 1.1's RTL and synthesized netlist
 ifeq ($(ECO),1)
 STAGE_BUILD := $(BUILD)/eco
 SIGNOFF_CONFIG := signoff/platypus_pal_eco.toml
+else ifeq ($(ECO),2)
+STAGE_BUILD := $(BUILD)/eco2
+SIGNOFF_CONFIG := signoff/platypus_pal_1.2.toml
 else
 STAGE_BUILD := $(BUILD)
 SIGNOFF_CONFIG := signoff/platypus_pal.toml
@@ -25,7 +30,11 @@ endif
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+ifeq ($(ECO),2)
+SYNTH_DIR := $(BUILD)/eco/synth
+else
 SYNTH_DIR := $(STAGE_BUILD)/synth
+endif
 RESULTS := $(abspath $(STAGE_BUILD)/results)
 REPORTS := $(abspath $(STAGE_BUILD)/reports)
 LOGS := $(abspath $(STAGE_BUILD)/logs)
@@ -38,6 +47,12 @@ RTL_FILES := $(addprefix $(STAGE_BUILD)/,$(FROZEN_RTL_FILES))
 RTL_READY := $(STAGE_BUILD)/rtl.done
 PLACE_RESULTS := $(FROZEN_RESULTS)
 PLACE_READY := frozen-layout
+else ifeq ($(ECO),2)
+FROZEN_RTL_FILES := $(RTL_FILES)
+RTL_FILES := $(addprefix $(BUILD)/eco/,$(FROZEN_RTL_FILES))
+RTL_READY := release-1.1-rtl
+PLACE_RESULTS := $(FROZEN_RESULTS)
+PLACE_READY := frozen-layout
 else
 RTL_READY :=
 PLACE_RESULTS := $(RESULTS)
@@ -47,7 +62,7 @@ endif
 .PHONY: all synth inverters inverters-routed floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
 	views check-pins check-views release register-ack register-reset-order signoff-checks signoff-1.0 frozen-layout \
-	x-check-netlist register-reset-order-netlist reset-cases eco-ci function-bench
+	x-check-netlist register-reset-order-netlist reset-cases eco-ci function-bench eco2-ci ci-1.0 signoff-1.1 check-spares
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -66,7 +81,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(abspath $(SYNTH_DIR)),$(TOP),$(RTL_FILES),$(SDC))
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(SDC) flow/config.mk flow/libraries.tcl flow/parasitics.tcl \
 	flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl flow/bump_sources.py
 $(RESULTS)/floorplan.sha256: FORCE $(SYNTH_DIR)/synth.v
@@ -110,7 +125,7 @@ define clock_report
 		cat $(REPORTS)/$(3)_clocks_$${mode}_$$corner.rpt; echo; done; done
 endef
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),)
 CTS_INPUTS := $(RESULTS)/scan.odb $(STAGE_INPUTS) flow/cts.tcl scripts/clock_skew.tcl
 $(RESULTS)/cts.sha256: FORCE $(RESULTS)/scan.odb
 	$(call input_hash,$(CTS_INPUTS),$(CTS_TOOL_ARGS))
@@ -158,8 +173,10 @@ $(RESULTS)/eco.odb: $(RESULTS)/eco.sha256
 	@grep -h "^eco:" $(LOGS)/eco.log
 	@touch $@
 	@cat $(REPORTS)/eco_summary.rpt
-else
+else ifeq ($(ECO),1)
 include eco/eco.mk
+else
+include eco/release_1.2/stage.mk
 endif
 
 # the GDS holds the dates of its writing, so what depends on it hashes the GDS's inputs instead
@@ -196,7 +213,7 @@ inverters-routed: $(RESULTS)/eco.odb
 		--detail $(REPORTS)/final_inverters.tsv
 
 # chain rules on the scan netlist, and on a bad case that must fail
-ifeq ($(ECO),1)
+ifneq ($(filter 1 2,$(ECO)),)
 CHAIN_NETLIST := $(RESULTS)/final.v
 else
 CHAIN_NETLIST := $(RESULTS)/scan.v
@@ -360,7 +377,7 @@ register-reset-order: $(RTL_READY)
 	done; \
 	if [ $$status = 0 ]; then echo "register_reset_order: PASS, 3 orders from X and $$((3 * $(RESET_ORDER_SEEDS))) drawn power-up states"; \
 	else echo "register_reset_order: FAIL"; exit 1; fi
-ifeq ($(ECO),1)
+ifneq ($(filter 1 2,$(ECO)),)
 	@if $(call simulate_rtl_set,reset_order_tb,RELEASE_ORDER=0,$(FROZEN_RTL_FILES) $(RESET_ORDER_FILES),$(RESET_ORDER)/frozen.log); then \
 		$(call must_fail,release 1.0's RTL in the core-first order,$(RESET_ORDER)/frozen.log,FAIL register)
 endif
@@ -387,7 +404,7 @@ register-reset-order-netlist:
 	done; \
 	if [ $$status = 0 ]; then echo "register_reset_order: PASS on $(RESULTS)/final.v, 3 orders from X and $$((3 * $(RESET_ORDER_NETLIST_SEEDS))) drawn power-up states"; \
 	else echo "register_reset_order: FAIL on $(RESULTS)/final.v"; exit 1; fi
-ifeq ($(ECO),1)
+ifneq ($(filter 1 2,$(ECO)),)
 	python3 scripts/netlist_copy.py $(FROZEN_RESULTS)/final.v $(RESET_ORDER_NETLIST)/frozen.v
 	@if $(call simulate_netlist_set,reset_order_tb,RELEASE_ORDER=0,$(NETLIST_MODELS) $(RESET_ORDER_NETLIST)/frozen.v tests/reset_order/reset_order_tb.sv,$(RESET_ORDER_NETLIST)/frozen.log); then \
 		$(call must_fail,release 1.0's netlist in the core-first order,$(RESET_ORDER_NETLIST)/frozen.log,FAIL register)
@@ -407,7 +424,7 @@ reset-cases: $(RTL_READY)
 	@grep "^reset_cases: PASS" $(RESET_CASES)/sim.log || { echo "FAIL reset-cases: no result in $(RESET_CASES)/sim.log"; exit 1; }
 	@$(call drawn_states,rtl,$(RESET_CASES)/drawn,reset_cases_tb,1,$(RESET_CASES_SEEDS),,+case=minimum,$(RTL_FILES) $(RESET_CASES_FILES))
 	@echo "reset_cases: PASS, every case and $(RESET_CASES_SEEDS) drawn start states at the minimum lengths"
-ifeq ($(ECO),1)
+ifneq ($(filter 1 2,$(ECO)),)
 	@if $(call simulate_rtl,reset_cases_tb,+case=core_sweep $(FROZEN_RTL_FILES) $(RESET_CASES_FILES),$(RESET_CASES)/frozen.log); then \
 		$(call must_fail,release 1.0's RTL with a core reset in each core cycle of a transfer,$(RESET_CASES)/frozen.log,FAIL core reset in each core cycle)
 endif
@@ -575,7 +592,8 @@ check-views:
 		$(call layout,scripts/view_harness.tcl,$(CHECK_VIEWS)/$$folder/$$run.log) \
 		|| { echo "FAIL check-views: no report of $$run$$suffix, see $(CHECK_VIEWS)/$$folder/$$run.log"; exit 1; }; \
 	done; done; done; done
-	python3 scripts/check_views.py report $(CHECK_VIEWS)/check_views_drivers.txt $(CHECK_VIEWS)/drivers/*.txt
+	python3 scripts/check_views.py $(if $(filter 2,$(ECO)),judge $(CHECK_VIEWS)/check_views_drivers.txt signoff/pending,report \
+		$(CHECK_VIEWS)/check_views_drivers.txt) $(CHECK_VIEWS)/drivers/*.txt
 	python3 scripts/damage_liberty.py $(VIEWS)/lib/platypus_pal_SS.lib pixel_valid 30 $(CHECK_VIEWS)/case/platypus_pal_SS.lib
 	@$(HARNESS_ENV) MODE=func CORNER=SS VIEW=model SDC=$(CHECK_VIEWS)/harness_func_SS_model.sdc \
 		LIB=$(CHECK_VIEWS)/case/platypus_pal_SS.lib REPORT=$(CHECK_VIEWS)/case/func_SS_model.txt \
@@ -585,6 +603,24 @@ check-views:
 		> $(CHECK_VIEWS)/case/compare.log 2>&1; then \
 		$(call must_fail,the damaged platypus_pal_SS.lib,$(CHECK_VIEWS)/case/compare.log,FAIL pixel in func at SS: pixel_valid setup)
 	python3 scripts/check_views.py compare $(CHECK_VIEWS)/check_views.txt $(CHECK_VIEWS)/reports/*.txt
+
+# release 1.2's spare groups against the plan, then a copy of the layout with one spare input
+# untied and one without a group, which must fail
+CHECK_SPARES = $(CHECKS_DIR)/spares
+check-spares:
+	$(call need_files,$(RESULTS)/final.def $(RESULTS)/scan_chains.txt)
+	@mkdir -p $(CHECK_SPARES)
+	@python3 scripts/check_spares.py $(RESULTS)/final.def $(RESULTS)/scan_chains.txt $(TARGET_LEFS) \
+		> $(CHECK_SPARES)/check.log 2>&1; status=$$?; cat $(CHECK_SPARES)/check.log; exit $$status
+	python3 scripts/damage.py untie $(RESULTS)/final.def spare_005_nand2 B $(CHECK_SPARES)/untied.def
+	@if python3 scripts/check_spares.py $(CHECK_SPARES)/untied.def $(RESULTS)/scan_chains.txt $(TARGET_LEFS) \
+		> $(CHECK_SPARES)/untied.log 2>&1; then \
+		$(call must_fail,a spare input untied,$(CHECK_SPARES)/untied.log,FAIL spare_005_nand2/B is not tied)
+	python3 scripts/damage.py drop-group $(RESULTS)/final.def 050 $(CHECK_SPARES)/no_group.def
+	@if python3 scripts/check_spares.py $(CHECK_SPARES)/no_group.def $(RESULTS)/scan_chains.txt $(TARGET_LEFS) \
+		> $(CHECK_SPARES)/no_group.log 2>&1; then \
+		$(call must_fail,a layout without group 050,$(CHECK_SPARES)/no_group.log,FAIL spacing)
+	@tail -1 $(CHECK_SPARES)/check.log
 
 # the routed layout, as committed in doc/layout.png
 picture: $(RESULTS)/eco.odb
@@ -603,15 +639,22 @@ function: $(RTL_READY)
 function-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(STAGE_BUILD)/signoff-function
 
-# continuous integration: function, the flow through detailed routing, its checks and equivalence,
-# for release 1.0 and then for the ECO of release 1.1
+# continuous integration builds the newest release's chain through detailed routing: release 1.0's
+# layout, 1.1's ECO on it and 1.2's ECO on that, and runs 1.2's checks with the proof of its netlist
+# (make ci); the checks that only the earlier releases need stay as make ci-1.0 and make ECO=1 eco-ci
 ifeq ($(ECO),1)
 eco-ci: function check-chains check-route check-targets skew margins layout-checks x-check register-ack \
 	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views equivalence
+else ifeq ($(ECO),2)
+eco2-ci: function check-chains check-route check-targets skew margins layout-checks x-check register-ack \
+	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views \
+	check-spares equivalence
 else
-ci: function-bench inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check register-ack scan-shift \
-	views check-pins check-views equivalence
-	$(MAKE) --no-print-directory ECO=1 eco-ci
+ci: check-floorplan early
+	$(MAKE) --no-print-directory ECO=2 eco2-ci
+
+ci-1.0: function-bench inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check \
+	register-ack scan-shift views check-pins check-views equivalence
 endif
 
 # the whole sign-off run of each workload
@@ -630,7 +673,10 @@ SIGNOFF_STEPS := signoff-func=^SIGNOFF signoff-shift=^SIGNOFF check-floorplan=^u
 	macro-power=^macro_power: \
 	equivalence=equals.the.RTL equivalence-case=fails.as.it.should \
 	equivalence-gate-case=fails.as.it.should check-pins=^check_pins: check-views=^check_views:
-ifeq ($(ECO),1)
+ifeq ($(ECO),2)
+SIGNOFF_STEPS += check-spares=^check_spares:
+endif
+ifneq ($(filter 1 2,$(ECO)),)
 SIGNOFF_STEPS += register-reset-order=^register_reset_order:.PASS register-reset-order-netlist=^register_reset_order:.PASS \
 	reset-cases=^reset_cases:.PASS x-check-netlist=^x_check:.PASS
 endif
@@ -648,11 +694,17 @@ signoff-checks: $(RESULTS)/final.gds $(VIEWS)/views.done
 	@cat $(LOGS)/signoff_summary.txt
 	@! grep -q "^FAIL" $(LOGS)/signoff_summary.txt
 
-# release 1.1 is the one signed off; its ECO starts from release 1.0's database, which is built first
+# release 1.2 is the one signed off; its ECO starts from release 1.1's database, which starts from
+# release 1.0's, and both are built first; make signoff-1.1 and make signoff-1.0 sign off the earlier ones
 ifeq ($(ECO),1)
+signoff: signoff-checks
+else ifeq ($(ECO),2)
 signoff: signoff-checks
 else
 signoff:
+	$(MAKE) --no-print-directory ECO=2 signoff-checks
+
+signoff-1.1:
 	$(MAKE) --no-print-directory ECO=1 signoff-checks
 
 signoff-1.0: signoff-checks

@@ -424,7 +424,8 @@ release ``core_rst_n`` no earlier than ``ctrl_rst_n`` (see
 Scan
 ----
 
-Every register is a scan flop. There are 16 chains (``scan_in[15:0]``,
+Every register of the function is a scan flop; the spare flops of release 1.2
+(see Floorplan) are not, and stay off the chains. There are 16 chains (``scan_in[15:0]``,
 ``scan_out[15:0]``). Chains 0 to 7 hold the rise group and chains 8 to 15 the
 fall group, all within two flops of each other. Synchronizer stages are
 stitched consecutively and no chain ends on a first stage. ASAP7's scan flop has
@@ -451,6 +452,107 @@ pin-order file. Control, register-port and scan pins are on the north edge.
 Signals route on M1 to M7, and M8 and M9 carry power only. Supply enters from a
 bump array over the block: VDD bumps on a 50 um pitch, VSS bumps on the same
 pitch offset by 25 um in x and y.
+
+Port buffers and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the base layers of release 1.1 once more, by an ECO on
+1.1's routed database, and is meant to be the last such change: it moves port
+buffers to their pins and adds spare cells, so that a later fix can be made in
+the metal layers alone. The function, outline, pins, pin order, LEF, power grid
+and clock tree stay those of 1.1.
+
+*Which port buffers move, and why.* Placement starts with one buffer at every
+port, and the placer left many of them far from their pins. With the BUFx4 of
+the block's constraints driving each input, ``make ECO=1 check-views`` on 1.1
+gives model-less-flat differences that grow with the length of the port net
+(pin to first cell) and exceed 2 ps on 101 ports, all with port nets of 70 um or
+more: ``scan_in`` (141 um, up to -18.6 ps setup and +10.2 ps hold), 23
+``pixel_data`` bits and ``pixel_last`` (86 to 119 um, up to -9.9 / +4.6 ps),
+``summary_ready`` (88 um), the register-port inputs and both reset pins (86 to
+95 um, up to -8.2 / +3.8 ps), and in shift mode every ``scan_out`` (-16.2 /
++13.7 ps). Ports with nets under 70 um stay within 2 ps. The model's input pin
+is one capacitance, the whole port net's, where flat timing sees the net's
+resistance shield part of it from the driver, so a short port net is what makes
+model and flat agree.
+
+The buffer of an input port moves when it stands more than 10 um farther from
+its pin than the nearest row site does, to the free sites nearest the pin, and
+then stands at most 10 um farther from its pin than that row site. Clock ports
+and the case-analysis pins ``test_mode`` and ``scan_en`` are left out: the
+first cells on the clock ports belong to the clock tree, and the other two are
+constants in every timed mode. Outputs are not moved: the driver at the inputs
+does not touch an output's own path, and every output is within 2 ps in func.
+
+Two groups of ports cannot meet 2 ps this way, and stay listed in
+``signoff/pending`` with their figures:
+
+- The north-edge inputs. Every north pin stands over a 13.74 um channel between
+  macros of the north band, and rows (with their M1 rails) start only at the
+  channel's mouth, 85 um below the edge, because rows under 14 um were left out
+  at the floorplan. The register-port and reset buffers already stand there;
+  the ``scan_in`` buffers move there, from 141 um to about 86 um. Rows in a
+  channel would need rails there, a change of the power grid that this release
+  excludes.
+- ``scan_out`` in shift mode. The difference comes from ``scan_clk``'s port net,
+  203 um from the north pin to the three clock-control cells that it drives
+  (``u_clock_control``), which belong to the frozen clock tree.
+
+*Spare groups.* A group is twelve spare cells, each with a tie cell of its own
+beside it: two ``SDFHx1`` scan flops, two ``INVx1``, a ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1`` and ``XOR2x2``, all
+RVT (the flops are the design's most common flop; the gates are the smallest of
+each function that the flow allows, which bars the ``xp`` and ``x1p`` sizes).
+One group alone holds the five cells of the 1.1 fix (two scan flops, an
+inverter, an OR2 and an AOI21) and the common gates of a small fix. Spares are
+not logic: they are there only for later metal-only fixes.
+
+*Spacing rule.* Every site of every row lies within 20 um, measured as the
+Manhattan distance from the site's centre to each cell's outline, of every
+spare cell of at least one group (the ties, which a fix does not use, are not
+measured). 20 um is the reach within which the 1.1 ECO stage found
+free sites for its five cells, and that fix closed with every margin of 1.1
+kept; a later fix that takes its cells from one group has the same reach. The
+groups stand on a lattice of points whose diamonds of 15 um radius tile the
+rows (so that a group's few um of spread stay inside the 20 um), each as a
+cluster at the free sites nearest its lattice point, and any site still
+uncovered gets a group of its own. Count and area share are in the release
+notes and the run record of the ECO.
+
+*Ties, clocks and marking.* Every input of a spare, flops' ``D``, ``SI``,
+``SE`` and ``CLK`` included, is tied low by the spare's own ``TIELOx1``, which
+drives no other cell, so no tie net leaves its cell pair and a later fix that
+takes one spare leaves the others tied. Outputs stay open, so spares are in no
+logic cone. A spare flop's clock pin is tied low: it is no sink of any clock,
+the tree and the port budgets' clock reference are unchanged, and the flop
+holds its power-up state and never switches. Spares are off the scan chains,
+and the chain description stays 1.1's. Spare and tie instances are named
+``spare_NNN_ROLE`` and ``spare_NNN_ROLE_tie`` and carry the database's
+don't-touch mark, so that a repair or any later stage leaves them alone.
+
+*A later metal-only fix.* It takes the cells it needs from the group nearest
+the change, disconnects their inputs from their ties (the tie cells stay, with
+open outputs), and wires them in on M1 to M7; cells, fill and the base layers
+stay as they are, which sign-off's ``[frozen]`` ``base_layers`` proves. A
+constant 1 comes from a spare inverter left on its tie. A spare flop that joins
+the design:
+
+- gets its ``CLK`` from the nearest leaf net of its own clock root (rise or
+  fall group, as the function's register would have), never from an SRAM's
+  clock net or a clock gate's output unless the function asks for that enable;
+- gets its ``SE`` from ``scan_en``'s buffered net and enters the shortest chain
+  of its group through ``SI`` and ``QN``. The chains hold 1,715 to 1,717 flops,
+  so the rise group can take 10 more flops and the fall group 5 before a chain
+  passes 1,717; past that the chain lengths of the specification and the
+  tester's load grow with the fix;
+- adds a clock sink, so the fix's own sign-off configuration lists the flop
+  under ``except`` for ``clock_tree`` with the reason, its SDC measures the port
+  budgets' clock reference again, and its sign-off judges the new shift hop's
+  hold at FF (a spare ``BUFx2`` or two inverters serve as delay).
+
+A fix whose logic needs more cells than one group holds takes them from two
+neighbouring groups, up to about 50 um apart. Neither kind of fix has been
+made on release 1.2; the rules above have not been tried on a layout.
 
 Budgets
 -------

@@ -54,8 +54,11 @@ def read_pending(path):
 # buffers and delay cells that a repair added after scan insertion, on data nets; every hold
 # buffer is one of them, whatever its name, and so are setup repair's buffers, so the count is an
 # upper bound on the hold buffers
+# release 1.2's spare buffers (spare_NNN_buf) are on no net, so they are no repair's and are left out;
+# spares count in the cell area like any other cell
 def is_added_buffer(name, master, reference, clock_drivers):
-    return master.startswith(("BUF", "HB")) and name not in reference and name not in clock_drivers
+    return master.startswith(("BUF", "HB")) and name not in reference and name not in clock_drivers \
+        and not name.lstrip("\\").startswith("spare_")
 
 
 def is_named_hold_buffer(name):

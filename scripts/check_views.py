@@ -11,7 +11,10 @@ harness  writes WORK/harness.v, a top with the block's ports and one instance of
 compare  compares the worst setup and hold slack of every port between the model and the flat
          block, in func mode for all ports and in shift mode for the scan ports, and writes TABLE
 report   the same table for the harness with the block constraints' BUFx4 at every input, which is
-         written and printed but not judged
+         written and printed but not judged (releases 1.0 and 1.1)
+judge    check_views.py judge TABLE PENDING REPORT...: the BUFx4 table judged as compare judges, where a
+         port that misses passes only while PENDING lists it as view_port_PORT, and a listed port that
+         meets fails (release 1.2 on)
 """
 import os
 import re
@@ -183,6 +186,17 @@ def read_report(path):
     return key, slacks
 
 
+def read_pending(path):
+    """The project's own keys of the pending list: first words without a colon."""
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                keys.add(fields[0])
+    return keys
+
+
 def group_of(port):
     for name, pattern in GROUPS:
         if re.fullmatch(pattern, port):
@@ -190,7 +204,7 @@ def group_of(port):
     return None
 
 
-def compare(table, paths, judged=True):
+def compare(table, paths, judged=True, pending=None, drivers=False):
     reports = {}
     for path in paths:
         key, slacks = read_report(path)
@@ -204,6 +218,7 @@ def compare(table, paths, judged=True):
                     raise CheckError(f"no report of {mode} at {corner}, {view} view")
 
     failures, rows, largest = [], [], (0.0, "")
+    pending_missed = set()
     for mode in MODES:
         for corner in CORNERS:
             model = reports[(mode, corner, "model")]
@@ -233,7 +248,10 @@ def compare(table, paths, judged=True):
                         entry[check] = difference
                     if abs(difference) >= largest[0]:
                         largest = (abs(difference), f"{port} {check} in {mode} at {corner}")
-                    if judged and abs(difference) > TOLERANCE_PS:
+                    if judged and abs(difference) > TOLERANCE_PS and pending is not None \
+                            and f"view_port_{port}" in pending:
+                        pending_missed.add(port)
+                    elif judged and abs(difference) > TOLERANCE_PS:
                         failures.append(f"{group} in {mode} at {corner}: {port} {check} slack is {first:.2f} ps "
                                         f"flat and {second:.2f} ps with the model")
             for group, entry in found.items():
@@ -243,11 +261,19 @@ def compare(table, paths, judged=True):
                     if group != "resets":
                         failures.append(f"{group} in {mode} at {corner}: no timed port to compare")
                 else:
-                    verdict = "reported" if not judged else "pass" if worst <= TOLERANCE_PS else "FAIL"
+                    verdict = "reported" if not judged else "pass" if worst <= TOLERANCE_PS else \
+                        "FAIL" if any(f.startswith(f"{group} in {mode} at {corner}:") for f in failures) else "pending"
                 rows.append((mode, corner, group, entry["ports"], entry["setup"], entry["hold"], verdict))
 
+    if pending is not None:
+        for key in sorted(pending):
+            if key.startswith("view_port_") and key[len("view_port_"):] not in pending_missed:
+                failures.append(f"{key} is pending but within {TOLERANCE_PS:g} ps: remove the row")
     with open(table, "w") as handle:
-        if judged:
+        if judged and drivers:
+            handle.write(f"# largest slack difference of each port group, model less flat, in ps, with a BUFx4 at every\n"
+                         f"# input; tolerance {TOLERANCE_PS:g}, ports listed in signoff/pending as view_port_PORT are 'pending'\n")
+        elif judged:
             handle.write(f"# largest slack difference of each port group, model less flat, in ps; tolerance {TOLERANCE_PS:g}\n")
         else:
             handle.write("# largest slack difference of each port group, model less flat, in ps, with a BUFx4 at every\n"
@@ -272,6 +298,10 @@ def compare(table, paths, judged=True):
         print(f"check_views: with BUFx4 drivers, largest difference {largest[0]:.2f} ps ({largest[1]}), "
               f"reported, not judged")
         return
+    if drivers:
+        print(f"check_views: PASS with BUFx4 drivers, every port within {TOLERANCE_PS:g} ps of flat timing but "
+              f"{len(pending_missed)} pending ports, largest {largest[0]:.2f} ps ({largest[1]})")
+        return
     print(f"check_views: PASS every port within {TOLERANCE_PS:g} ps of flat timing, largest "
           f"{largest[0]:.2f} ps ({largest[1]})")
 
@@ -283,6 +313,8 @@ def main():
             harness(*arguments[1:])
         elif arguments[:1] == ["compare"] and len(arguments) >= 3:
             compare(arguments[1], arguments[2:])
+        elif arguments[:1] == ["judge"] and len(arguments) >= 4:
+            compare(arguments[1], arguments[3:], pending=read_pending(arguments[2]), drivers=True)
         elif arguments[:1] == ["report"] and len(arguments) >= 3:
             compare(arguments[1], arguments[2:], judged=False)
         else:

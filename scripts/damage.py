@@ -3,6 +3,8 @@
        damage.py cut NETLIST.v CHAINS.txt OUT.v
        damage.py swap CHAINS.txt OUT.txt
        damage.py port NETLIST.v PORT OUT.v
+       damage.py untie DEF INSTANCE PIN OUT.def
+       damage.py drop-group DEF GROUP OUT.def
 
 Writes a damaged copy for the checks' bad cases:
   gate  the first AND2x2 in the data cone of flop REGISTER, two cells or more from the flop
@@ -10,6 +12,8 @@ Writes a damaged copy for the checks' bad cases:
   cut   the scan input of the middle flop of chain 5 is tied low
   swap  the flops at positions 100 and 102 of chain 3 trade places in the description
   port  the buffer that drives output PORT becomes an inverter
+  untie the connection of INSTANCE's PIN leaves its net, so that the pin floats
+  drop-group  every component of spare group GROUP (spare_GROUP_*) leaves the layout, with its pins
 """
 import re
 import sys
@@ -124,6 +128,28 @@ def port(netlist, name, out):
     print(f"damage: the buffer of {name} is now an inverter in {out}")
 
 
+def untie(def_path, instance, pin, out):
+    text = open(def_path).read()
+    pattern = re.compile(r"\(\s*" + re.escape(instance) + r"\s+" + re.escape(pin) + r"\s*\)")
+    found = len(pattern.findall(text))
+    if found != 1:
+        sys.exit(f"FAIL {def_path}: {found} connections of {instance}/{pin}")
+    open(out, "w").write(pattern.sub("", text))
+
+
+def drop_group(def_path, group, out):
+    text = open(def_path).read()
+    prefix = f"spare_{group}_"
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    lines = text[start:end].split("\n")
+    kept = [line for line in lines if not line.lstrip().startswith(f"- {prefix}")]
+    if len(kept) == len(lines):
+        sys.exit(f"FAIL {def_path}: no component of group {group}")
+    rest = re.sub(r"\(\s*" + re.escape(prefix) + r"\S+\s+\S+\s*\)", "", text[end:])
+    open(out, "w").write(text[:start] + "\n".join(kept) + rest)
+
+
 def main():
     arguments = sys.argv[1:]
     if arguments[:1] == ["gate"] and len(arguments) == 4:
@@ -134,6 +160,10 @@ def main():
         port(*arguments[1:])
     elif arguments[:1] == ["swap"] and len(arguments) == 3:
         swap(*arguments[1:])
+    elif arguments[:1] == ["untie"] and len(arguments) == 5:
+        untie(*arguments[1:])
+    elif arguments[:1] == ["drop-group"] and len(arguments) == 4:
+        drop_group(*arguments[1:])
     else:
         sys.exit(__doc__)
 
