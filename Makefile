@@ -594,6 +594,12 @@ check-views:
 	done; done; done; done
 	python3 scripts/check_views.py $(if $(filter 2,$(ECO)),judge $(CHECK_VIEWS)/check_views_drivers.txt signoff/pending,report \
 		$(CHECK_VIEWS)/check_views_drivers.txt) $(CHECK_VIEWS)/drivers/*.txt
+ifeq ($(ECO),2)
+	@grep -v "^view_port_scan_in\[3\] " signoff/pending > $(CHECK_VIEWS)/case/pending_without_scan_in_3
+	@if python3 scripts/check_views.py judge $(CHECK_VIEWS)/case/check_views_drivers.txt $(CHECK_VIEWS)/case/pending_without_scan_in_3 \
+		$(CHECK_VIEWS)/drivers/*.txt > $(CHECK_VIEWS)/case/judge.log 2>&1; then \
+		$(call must_fail,the pending list without scan_in[3],$(CHECK_VIEWS)/case/judge.log,FAIL scan in func at SS: scan_in\[3\])
+endif
 	python3 scripts/damage_liberty.py $(VIEWS)/lib/platypus_pal_SS.lib pixel_valid 30 $(CHECK_VIEWS)/case/platypus_pal_SS.lib
 	@$(HARNESS_ENV) MODE=func CORNER=SS VIEW=model SDC=$(CHECK_VIEWS)/harness_func_SS_model.sdc \
 		LIB=$(CHECK_VIEWS)/case/platypus_pal_SS.lib REPORT=$(CHECK_VIEWS)/case/func_SS_model.txt \
@@ -605,7 +611,7 @@ check-views:
 	python3 scripts/check_views.py compare $(CHECK_VIEWS)/check_views.txt $(CHECK_VIEWS)/reports/*.txt
 
 # release 1.2's spare groups against the plan, then a copy of the layout with one spare input
-# untied and one without a group, which must fail
+# untied and one without a group, which must fail, and the committed spare map against the built one
 CHECK_SPARES = $(CHECKS_DIR)/spares
 check-spares:
 	$(call need_files,$(RESULTS)/final.def $(RESULTS)/scan_chains.txt)
@@ -620,6 +626,9 @@ check-spares:
 	@if python3 scripts/check_spares.py $(CHECK_SPARES)/no_group.def $(RESULTS)/scan_chains.txt $(TARGET_LEFS) \
 		> $(CHECK_SPARES)/no_group.log 2>&1; then \
 		$(call must_fail,a layout without group 050,$(CHECK_SPARES)/no_group.log,FAIL spacing)
+	@cmp -s eco/release_1.2/spares.tsv $(RESULTS)/spares.tsv \
+		|| { echo "FAIL check-spares: eco/release_1.2/spares.tsv differs from $(RESULTS)/spares.tsv"; exit 1; }
+	@echo "eco/release_1.2/spares.tsv equals the built spare map"
 	@tail -1 $(CHECK_SPARES)/check.log
 
 # the routed layout, as committed in doc/layout.png

@@ -253,3 +253,87 @@ the proposed change.
        request synchronizer's in chain 7.
      - sign-off ``crossings`` and ``exceptions`` of the ECO configuration,
        ``make ECO=1 check-chains``
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (the specification's "Port buffers and spare cells")
+was reviewed before its ECO script was written, given only the plan, the
+specification's clocking, reset, scan and floorplan sections and the
+integration notes. Five findings came back; each row gives what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A moved buffer now drives the long net inside the block that the
+       chip's BUFx4 drove, so the paths from the moved ports change on setup
+       and hold and the Liberty models change. The rule also moves buffers of
+       ports that already met 2 ps. The documents disagreed on which port held
+       the 13.7 ps hold optimism.
+     - medium
+     - The ECO stage reports every path through a moved buffer in both modes
+       at SS and FF, and sign-off and the margins judge them; release 1.2 has
+       Liberty models of its own (``eco/release_1.2/views``). Moving the other
+       buffers is kept, since it only shortens their port nets. The 13.7 ps
+       was measured at ``scan_out`` in shift mode and comes from
+       ``scan_clk``'s port net; the integration notes now say so.
+     - ``eco_port_paths.rpt`` of the ECO stage, sign-off ``slack``,
+       ``make ECO=2 margins``, sign-off ``rebuilt``, ``make ECO=2
+       check-views``
+   * - S2
+     - A pin region may have no free sites, and the plan said neither what
+       happens then nor that buffers go before spares. The review also doubted
+       that every north pin stands over a channel 85 um deep.
+     - medium
+     - The planner places the buffers first, nearest pin first, and stops the
+       stage if a buffer finds no free sites within 200 um. On 1.1's layout
+       every north-band macro spans y 105.6 to 189.6 um (the 42 um macros are
+       the index maps in the logic band), the register pins (x 159.04 to
+       173.24) overhang their channel (159.28 to 173.02) only by 0.24 um into
+       the macros' halo, and no row lies above y 104.49 um; so the north pins
+       have no nearer sites, as the plan says.
+     - ``eco_ports.rpt`` of the ECO stage (every moved buffer at most 0.92 um
+       beyond the nearest row site), the ports pending in ``signoff/pending``
+   * - S3
+     - Spare flops with tied clocks and open outputs are registers that the
+       RTL does not have, so an equivalence checker, the timer or the clock
+       check may catch them; the specification said that every register is a
+       scan flop.
+     - medium
+     - Sign-off's ``frozen`` counted the 228 spare flops as clock-tree changes
+       although no clock reaches them; they are excepted by name with that
+       reason. The specification now says that the spare flops are no
+       function register and stay off the chains. Spares carry the
+       don't-touch mark against repair. The project has no ATPG, so their
+       untestable faults are not counted anywhere.
+     - ``make ECO=2 equivalence`` (equivalent, spares outside every cone),
+       sign-off ``equiv``, ``rtl``, ``structure``, ``frozen`` and
+       ``constrained``, ``make ECO=2 check-spares``
+   * - S4
+     - A later fix that uses a spare flop changes the clock sinks, the chains
+       and shift hold: a chain past 1,717 flops breaks "within two flops", a
+       gated or SRAM leaf would clock it wrongly, and a new sink moves the
+       port budgets' clock reference.
+     - low
+     - The plan now gives the rules: the clock from an ungated leaf of the
+       flop's own root, the shortest chain of its group (10 flops of room in
+       the rise group and 5 in the fall group), the clock reference measured
+       again by the fix's SDC and its shift hold judged by its sign-off.
+     - the rules in the specification; not exercised, since no fix has been
+       made on 1.2
+   * - S5
+     - The 20 um reach comes from an all-layer ECO; a metal-only fix with x1
+       gates has not been tried, two neighbouring groups can be about 50 um
+       apart rather than 40, and a group has no tie-high cell.
+     - low
+     - The plan now says 50 um for two groups and that a constant 1 comes
+       from a spare inverter on its tie. A metal-only fix on 1.2 was not tried
+       in this release and is listed as open in the release notes.
+     - open: no metal-only fix has been made on the 1.2 database

@@ -20,7 +20,11 @@ outline and pins are frozen, and its Liberty files, which add the arcs of
 of this manual were measured on release 1.0. On release 1.1 the model
 differences and the clock latencies move by at most 0.1 ps (``make ECO=1
 check-views`` and ``make ECO=1 skew``), and the Resets section gives what
-differs.
+differs. ``make ECO=2 views`` writes the views of release 1.2 into
+``build/eco2/views/``: the LEF is again 1.0's, and the Liberty files, which
+follow the input port buffers moved to their pins, are committed in
+``eco/release_1.2/views/``. Release 1.2 also has spare cells; their map and use
+are in "Spare cells" below.
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +131,29 @@ release run (``runs/release_1.0.rst``):
      -
 
 With the BUFx4 of the block's constraints driving each input, the same check
-is reported and not judged, because a Liberty pin is one capacitance where
-flat timing sees the port net's resistance shield part of it. The driver into
-the model is then slower: up to 18.6 ps pessimistic on setup and 13.6 ps
-optimistic on hold at ``scan_in`` (north edge, long nets to the first flops),
-up to 9.9 / 4.6 ps on ``pixel_*`` and 8.2 / 3.8 ps on ``reg_*``, and under
-5 ps elsewhere. The chip should time the scan inputs and the register port
-flat, or keep that much hold margin on them when it uses the models.
+shows where a Liberty pin, which is one capacitance, differs from flat timing,
+which sees the port net's resistance shield part of it from the driver. On
+release 1.1 the difference grew with the length of the port net and exceeded
+2 ps on 101 ports, all with port nets of 70 um or more. Release 1.2 moves the
+input port buffers to the free sites nearest their pins, and ``make ECO=2
+check-views`` judges this case too. On 1.2 every port of the south edge
+(pixel, palette, index, reconstruction and summary streams) is within 2 ps with
+the driver (largest -1.65 ps). 76 ports still miss, and ``signoff/pending``
+lists each with its figure (model less flat, in ps, worst of SS and FF):
+
+- the register-port inputs and both reset pins on the north edge: up to
+  -8.2 ps on setup (pessimistic) and +3.8 ps on hold (optimistic);
+- ``scan_in``: up to -7.4 ps on setup and +3.8 ps on hold in func mode
+  (-18.6 and +10.2 on 1.1);
+- ``scan_out`` in shift mode: up to -16.2 ps on setup and +13.7 ps on hold.
+
+The first two come from the floorplan: every north pin stands over a 13.74 um
+channel between macros, and rows start only at the channel's mouth, 85 um
+below the edge, so no buffer can stand nearer its pin. The third comes from
+``scan_clk``'s port net, 203 um long to the clock-control cells of the clock
+tree. The chip should time the north-edge inputs and the scan ports flat, or
+keep those margins on them when it uses the models. Release 1.0's and 1.1's
+models keep the figures of their own release notes.
 
 Three figures of the timing-model writer are corrected when the files are
 merged: clock-to-output and clock-tree arcs
@@ -551,6 +571,37 @@ The SRAMs count as the specification sets: an active 256x128 macro 3.0 mW, a
 Liberty power the difference to that figure, or nothing where the Liberty alone
 exceeds it. The SRAM power is therefore from those figures, and the drop and
 power figures are estimates.
+
+Spare cells
+-----------
+
+Release 1.2 holds 114 spare groups for later metal-only fixes, placed as the
+specification's floorplan chapter ("Port buffers and spare cells") plans them.
+Each group has two ``SDFHx1`` scan flops, two ``INVx1``, a ``BUFx2``,
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1`` and
+``XOR2x2``, all RVT, and every spare has its own ``TIELOx1`` beside it that
+ties all its inputs low, clock pins included; outputs are open. Every row site
+is within 20 um (Manhattan, to the cell's outline) of every spare of one group.
+The spares are in no logic cone, on no scan chain and in no clock tree, and
+carry the database's don't-touch mark. Instances are named
+``spare_NNN_ROLE`` and ``spare_NNN_ROLE_tie``.
+
+The spare map, ``eco/release_1.2/spares.tsv``, gives each spare's and tie's
+group, instance, cell and lower-left corner in um; the ECO stage writes it, and
+``make ECO=2 check-spares`` compares the committed copy with the built one and
+measures the groups against the plan (count and content, ties, chains,
+spacing).
+
+A metal-only fix takes its cells from the group nearest the change: it
+disconnects their inputs from their ties (the ties stay, outputs open) and
+wires them in on M1 to M7, leaving cells, fill and the base layers as they are,
+which sign-off's ``[frozen]`` ``base_layers`` checks. A constant 1 comes from a
+spare inverter on its tie. A spare flop that joins the design takes its clock
+from an ungated leaf of its own root, ``scan_en``'s buffered net on ``SE``, and
+the shortest chain of its group (the rise group has room for 10 flops and the
+fall group for 5 before a chain passes 1,717); that fix changes the clock sinks
+and the chain description and says so in its own sign-off. No such fix has been
+made on 1.2 yet.
 
 Known risks
 -----------

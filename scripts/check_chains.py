@@ -9,6 +9,9 @@ LENGTH_SPREAD = 2
 GROUP_SPREAD = 8
 
 
+SPARE_FLOP = re.compile(r"spare_\d{3}_flop_\d")
+
+
 def read_chains(path):
     chains = {}
     for number, line in enumerate(open(path), 1):
@@ -103,7 +106,14 @@ def check(chains, netlist=None):
 
     if netlist:
         flops_in_netlist, buffers = netlist
-        missing = set(flops_in_netlist) - {unescape(name) for name in seen}
+        # release 1.2's spare flops stay off the chains, their inputs tied (make ECO=2 check-spares)
+        spares = {name for name in flops_in_netlist if SPARE_FLOP.fullmatch(name)}
+        chained_spares = spares & {unescape(name) for name in seen}
+        if chained_spares:
+            failures.append(f"{len(chained_spares)} spare flops are in a chain, such as {sorted(chained_spares)[0]}")
+        missing = set(flops_in_netlist) - {unescape(name) for name in seen} - spares
+        if spares:
+            print(f"spare flops off the chains: {len(spares - chained_spares)}")
         if missing:
             failures.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
         for chain, flops in chains.items():
