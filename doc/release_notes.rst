@@ -1,6 +1,51 @@
 Platypus-PAL release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 changes the base layers of release 1.1 once more, by an ECO on
+1.1's routed database, and is meant to be the last such change
+(``eco/release_1.2/``, ``make ECO=2``, ``signoff/platypus_pal_1.2.toml``,
+``runs/eco_ports_spares.rst``). It moves input port buffers to their pins, so
+that the Liberty models hold with the BUFx4 of the constraints on more ports,
+and adds spare cells, so that a later fix can be made in the metal layers
+alone.
+
+What changed for the chip:
+
+- Liberty (``eco/release_1.2/views/``): with a BUFx4 driving each input, every
+  south-edge port (the five streams) now agrees with flat timing within 2 ps
+  (it missed by up to -9.9 ps setup and +4.6 ps hold on 1.1). 76 ports still
+  miss and stay in ``signoff/pending`` with their figures: the register-port
+  and reset inputs (up to -8.2 / +3.8 ps) and ``scan_in`` (up to -7.4 / +3.8
+  ps, from -18.6 / +10.2) on the north edge, whose pins stand 85 um from the
+  nearest row, and ``scan_out`` in shift mode (-16.2 / +13.7 ps), which comes
+  from ``scan_clk``'s port net in the clock tree. The integration notes say how
+  the chip times those ports. With 60 ps edges every port stays within 2 ps.
+  Correction to the notes of 1.0 and 1.1 below: their 13.6 and 13.7 ps of hold
+  optimism "at ``scan_in``" were measured at ``scan_out`` in shift mode; the
+  largest ``scan_in`` hold figure on 1.1 is +10.2 ps.
+- Netlist: 120 input port buffers moved to the free sites nearest their pins
+  (104 on the south edge, now within 0.92 um of the nearest row site's
+  distance to their pins, and 16 ``scan_in`` buffers to their channel's mouth,
+  86 um from the pins, from 141 um). 114 spare groups of twelve cells, each
+  spare with its own tie cell, were added: 2,736 cells, 246 um2, 1.19 % of the
+  standard-cell area. No cell was removed and no other cell moved; 1,920 nets
+  were routed again.
+- Timing and power, as the table of ``runs/eco_ports_spares.rst`` gives: setup
+  at SS +16.7 ps func, hold at FF +11.8 ps func (a ``scan_in`` port path; 12.5
+  on 1.1), power and static drop unchanged within 0.1 mW (estimates).
+
+What did not change: the function (1.1's RTL), the outline, the pins and their
+order, the LEF (equal to 1.0's byte for byte), the power grid, the clock tree
+(cells, places and sinks; the spare flops' clocks are tied low), the chains and
+their description.
+
+Release 1.2 has passed both whole sign-off runs with ``--record`` in the
+working build folder; its release run, one ``make release`` from a fresh clone
+into an empty build folder, has not been made yet.
+
 Release 1.1
 -----------
 

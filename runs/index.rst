@@ -284,3 +284,23 @@ Runs
      - 0
      - 122,749
      - 46,508
+   * - release 1.2 ECO, port buffers and spares on 1.1's database (``eco_ports_spares.rst``)
+     - 5c214bc (layout), 47ad561 (configuration)
+     - ECO stage to GDS; 0 router markers, 0 unrouted nets
+     - +15.5 (func SS, flow timing)
+     - 0
+     - +10.7 (func FF, flow timing, port path)
+     - 0
+     - 0
+     - 125,485
+     - 46,754
+   * - release 1.2 whole runs with ``--record`` (``eco_ports_spares.rst``)
+     - 47ad561 (configuration), layout as at 5c214bc
+     - SIGNOFF PASS both workloads, 30 passed, recorded
+     - +16.7 (func SS)
+     - 0
+     - +11.8 (func FF)
+     - 0
+     - 0
+     - 125,485
+     - 46,754

@@ -41,6 +41,48 @@ platypus_pal-shift,synth_cells,102277
 platypus_pal-shift,timed_endpoints,113140
 platypus_pal-shift,unit_cycles_times_lanes,1040
 platypus_pal-shift,wire_length_um,1.11376e+06
+platypus_pal_1.2-func,bench_cycles,10822
+platypus_pal_1.2-func,bench_lanes,2
+platypus_pal_1.2-func,bench_shift_end_ns,2023
+platypus_pal_1.2-func,bench_shift_start_ns,18
+platypus_pal_1.2-func,bench_unit_cycles,520
+platypus_pal_1.2-func,bench_workload_end_ns,9302
+platypus_pal_1.2-func,bench_workload_start_ns,2372
+platypus_pal_1.2-func,cell_area_um2,20664.8
+platypus_pal_1.2-func,core_area_um2,39666.5
+platypus_pal_1.2-func,die_area_um2,72055.7
+platypus_pal_1.2-func,excepted_endpoints,732
+platypus_pal_1.2-func,exceptions,14
+platypus_pal_1.2-func,hold_slack_ns,0.011813
+platypus_pal_1.2-func,max_delays_ns,5.952
+platypus_pal_1.2-func,period_ns,0.952
+platypus_pal_1.2-func,power_mw,108.144
+platypus_pal_1.2-func,setup_slack_ns,0.016652
+platypus_pal_1.2-func,synth_cells,102134
+platypus_pal_1.2-func,timed_endpoints,113148
+platypus_pal_1.2-func,unit_cycles_times_lanes,1040
+platypus_pal_1.2-func,wire_length_um,1.11423e+06
+platypus_pal_1.2-shift,bench_cycles,10822
+platypus_pal_1.2-shift,bench_lanes,2
+platypus_pal_1.2-shift,bench_shift_end_ns,2023
+platypus_pal_1.2-shift,bench_shift_start_ns,18
+platypus_pal_1.2-shift,bench_unit_cycles,520
+platypus_pal_1.2-shift,bench_workload_end_ns,9302
+platypus_pal_1.2-shift,bench_workload_start_ns,2372
+platypus_pal_1.2-shift,cell_area_um2,20664.8
+platypus_pal_1.2-shift,core_area_um2,39666.5
+platypus_pal_1.2-shift,die_area_um2,72055.7
+platypus_pal_1.2-shift,excepted_endpoints,732
+platypus_pal_1.2-shift,exceptions,14
+platypus_pal_1.2-shift,hold_slack_ns,0.011813
+platypus_pal_1.2-shift,max_delays_ns,5.952
+platypus_pal_1.2-shift,period_ns,0.952
+platypus_pal_1.2-shift,power_mw,39.2533
+platypus_pal_1.2-shift,setup_slack_ns,0.016652
+platypus_pal_1.2-shift,synth_cells,102134
+platypus_pal_1.2-shift,timed_endpoints,113148
+platypus_pal_1.2-shift,unit_cycles_times_lanes,1040
+platypus_pal_1.2-shift,wire_length_um,1.11423e+06
 platypus_pal_eco-func,bench_cycles,10822
 platypus_pal_eco-func,bench_lanes,2
 platypus_pal_eco-func,bench_shift_end_ns,2023

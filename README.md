@@ -11,9 +11,57 @@ macros and full scan in 16 chains.
 
 ![Routed layout, signal layers M2 to M4 and macros](doc/layout.png)
 
-The picture is made by `make ECO=1 picture` from the routed design of release
-1.1 at commit f91dcdd. It looks the same as release 1.0's, since the ECO added
-five cells.
+The picture is made by `make ECO=2 picture` from the routed design of release
+1.2 (the ECO of commit 5c214bc). It looks like those of releases 1.0 and 1.1:
+the moved buffers and the spares are single cells.
+
+## Release 1.2
+
+Release 1.2 is an ECO on release 1.1's routed database, meant as the block's
+last change to the base layers: it moves 120 input port buffers to the free
+sites nearest their pins, so that the Liberty models agree with flat timing
+with the constraints' BUFx4 at the inputs on more ports, and adds 114 spare
+groups for later metal-only fixes. Function, outline, pins, LEF, power grid and
+clock tree stay 1.1's. The plan is in the specification's floorplan chapter,
+the script and planner in `eco/release_1.2/`, and `make ECO=2` builds them on
+the database that `make ECO=1 gds` builds (`runs/eco_ports_spares.rst`). What
+changed for the chip is in `doc/release_notes.rst`.
+
+Release 1.2 is not released yet: both whole runs of
+`signoff/platypus_pal_1.2.toml` were made with `--record` in the working build
+folder, and the release run (`make release` from a fresh clone into an empty
+build folder) is still to come. The table gives the targets against those
+runs: "1.2 whole runs" names `signoff run signoff/platypus_pal_1.2.toml
+--record` for both workloads on the layout of 5c214bc (configuration of
+47ad561), and "1.2 checks" the project checks of `make signoff` with `ECO=2`
+in the same folder (its last 14 run four at a time by the same commands, as
+`runs/eco_ports_spares.rst` says). SRAM figures are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off verdict, function and shift workloads | SIGNOFF PASS | func: SIGNOFF PASS, 30 passed, not applicable antenna, levels, faults and record (recording); shift: SIGNOFF PASS, 30 passed, the same four not applicable | 1.2 whole runs |
+| Frozen database | ports, pins, pin order, outline, placement (moved port buffers excepted), clock tree (spare flops excepted, no sink) and V7 to M9 unchanged | 11 of 11 frozen items pass; 2,736 cells added, 0 removed, 120 moved, 1,920 nets rerouted, within the goals set from the plan | sign-off `frozen` and `goals`, 1.2 whole runs |
+| Hand-off models with a BUFx4 at each input and 4 fF on each output | within 2 ps of flat timing at every port, SS and FF, both modes | south edge within 2 ps (largest -1.65 ps); 76 north-edge and `scan_out` ports miss and are pending: register port and resets up to -8.2 / +3.8 ps, `scan_in` -7.4 / +3.8 ps, `scan_out` in shift -16.2 / +13.7 ps (setup / hold) | `make ECO=2 check-views`, 1.2 checks |
+| Hand-off models with 60 ps edges | within 2 ps | every port within 2 ps, largest 1.18 ps (`reg_rdata[28]` hold, func SS) | `make ECO=2 check-views`, 1.2 checks |
+| Spares against the plan | 12 cells a group, each input tied by its own tie, none chained, every row site within 20 um of a whole group | 114 groups, 2,736 spare and tie cells, 246 um2 (1.19 % of standard-cell area), every one of 2,457,258 row sites covered | `make ECO=2 check-spares`, 1.2 checks |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16.7 ps func SS (port path `index_ready`), +62.3 shift SS; +186.9 / +222.3 at FF | sign-off `slack`, 1.2 whole runs |
+| Hold at SS and FF, both modes | slack >= 0 | +30.9 ps at SS, +11.8 func FF (port path `scan_in[3]`), +13.5 shift FF | as above |
+| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.3 ps; hold +29.6 func SS, +13.7 func FF and shift FF, +32.2 shift SS (flow timing, extracted) | `make ECO=2 margins`, 1.2 checks |
+| Skew, core domain in func / each shift group | <= 60 ps | 25.5 / 21.5 (rise) and 19.5 (fall) ps at SS; 20.9 / 23.6 and 16.7 at FF | `make ECO=2 skew`, 1.2 checks |
+| SLVT share | <= 32 % of cells | 10.3 % | `make ECO=2 check-targets`, 1.2 checks |
+| Hold buffers | < 7 % of cell area | 4.46 % (spare buffers not counted; spares count in the cell area) | `make ECO=2 check-targets`, 1.2 checks |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops, as in 1.1; the 228 spare flops off the chains | `make ECO=2 check-chains`, `scan-shift`, 1.2 checks |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.3 mW (estimates) | sign-off `power` and `ir`, 1.2 whole runs |
+| Die area, throughput | at most 72,700 um2; <= 1120 cycles | 72,056 um2; 520 x 2 = 1040 | sign-off `goals`, 1.2 whole runs |
+| Equivalence | the final netlist equals 1.1's patched RTL | equivalent, spares in no cone (`make ECO=2 equivalence`); sign-off `equiv` and `rtl` pass | 1.2 checks, 1.2 whole runs |
+
+The port budgets' clock reference stays put within 0.5 ps: the register
+nearest the mean core-clock arrival reads 362.1 / 417.9 ps (early / late) at
+SS on 1.1 and 362.0 / 418.0 ps on 1.2, and 227.2 / 259.1 against 226.8 /
+259.5 ps at FF (`make ECO=1 views` and `make ECO=2 views`).
+
+Open for 1.2: the release run; the 76 ports in `signoff/pending`; no
+metal-only fix has been tried on the spares (design review S4, S5).
 
 ## Release 1.1
 
@@ -23,7 +71,10 @@ has cleared it, so the two resets can be released in either order at power-up.
 The RTL patch and the layout script are in `eco/`, and `make ECO=1` builds them
 on the database that `make gds` builds (`runs/eco_reset_order.rst`). Outline,
 pins, LEF and every cell of 1.0 stay where they were. What changed for the chip
-is in `doc/release_notes.rst`.
+is in `doc/release_notes.rst`. To rebuild it: `make ECO=1 gds` (final DEF
+byte-equal, MD5 c0b8a7a8, checked again for 1.2 on a replacement machine),
+`make ECO=1 views`, and `make signoff-1.1` for both whole runs of its
+configuration and its project checks.
 
 Release 1.1 is commit 94ba71f. Both workloads of its sign-off configuration,
 `signoff/platypus_pal_eco.toml`, passed the whole sign-off run with the release
@@ -102,47 +153,49 @@ sign-off figures. The RTL of 1.0 is frozen at commit 3fc4aaa and locked.
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, release notes, design review |
 | `views/` | the abstract LEF and the Liberty models at SS and FF of release 1.0, as `make views` writes them |
-| `eco/` | release 1.1: the RTL patch, the ECO's layout script and make rules, its design description and its Liberty models |
+| `eco/` | release 1.1: the RTL patch, the ECO's layout script and make rules, its design description and its Liberty models; `eco/release_1.2/`: release 1.2's planner, ECO script, make rules, spare map and Liberty models |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
 
 ## Building
 
-The test command is `make ci`, which `.ci/run` calls. For release 1.0 it runs
-the sign-off command's lock, design and bench checks, the flow at full size
-through detailed routing and the ECO stage, the census of the inverters behind
-flops, the early sign-off on the placed design, the project's floorplan, chain,
-routed-slack, target, skew and margin checks, the four-state reset check, the
-register port's write acknowledges, the shift of every chain, the hand-off
-views with their pin and model checks, and the equivalence of the final netlist
-to the RTL. Then `make ECO=1 eco-ci` does the same for release 1.1: the ECO
-stage through detailed routing on 1.0's database, the function checks with
-mutants and coverage on the patched RTL, the reset-order and reset-case benches
-on the RTL and the routed netlist, chains, scan shift, skew, margins, views and
-the equivalence of the ECO's netlist to the patched RTL. 1.0's coverage and
-mutants are left to `make function`, since its RTL and bench are locked. A dry
-run of `.ci/run` in a fresh clone of ccdbf0b, with a cache of earlier builds and
-nothing else running, took 23 minutes. On the replacement build machine, a dry
-run in a fresh clone of 45c65d4 with an empty cache took 73 minutes, its first
-13 beside the last checks of a release run; that is within the 180-minute limit
-but well over the 30 minutes aimed at, and the slower steps were not looked
-into.
+The test command is `make ci`, which `.ci/run` calls. It builds the newest
+release's chain through detailed routing: release 1.0's flow at full size with
+its placed-design floorplan check and early sign-off, then 1.1's ECO on it and
+1.2's ECO on that. Then `make ECO=2 eco2-ci` runs release 1.2's checks: the
+sign-off command's lock, design, bench, mutant and coverage checks on the
+patched RTL, chains, routed slack, targets, skew, margins, grid and macros, the
+four-state reset, register-acknowledge, reset-order and reset-case benches on
+the RTL and the routed netlist, scan shift, the hand-off views with their pin
+and model checks (the BUFx4 case judged), the spares, and the equivalence of
+the final netlist to the patched RTL. The checks that only the earlier releases
+need left CI with 1.2 and stay as make targets: `make ci-1.0` (1.0's census of
+inverters, chain, route, target, skew, margin, view and equivalence checks) and
+`make ECO=1 eco-ci` (1.1's). A dry run of `.ci/run` in a fresh clone of
+47ad561 with an empty cache passed in 5,705 s (95 minutes), beside the two
+whole sign-off runs of 1.2 (a load of about 19 on 15 cores); it rebuilt the
+final DEFs of 1.0, 1.1 and 1.2 byte for byte. That is within the 180-minute
+limit and over the 30 minutes aimed at; a run with a warm cache rebuilds no
+stage whose inputs are unchanged.
 
-`make gds` rebuilds release 1.0's layout stages from the committed files, and
-`make ECO=1 gds` its ECO on top; `ECO=1` puts every result under
-`build/eco/` and switches the RTL, the checks and the sign-off configuration
-to release 1.1's. `make views` (or `make ECO=1 views`) writes the hand-off
-views (see `doc/integration.rst`). `make signoff` signs off release 1.1: it
-builds both layouts and the views, runs the whole sign-off for both workloads,
+`make gds` rebuilds release 1.0's layout stages from the committed files,
+`make ECO=1 gds` its ECO on top and `make ECO=2 gds` release 1.2's ECO on
+that; `ECO=1` puts every result under `build/eco/` and switches the RTL, the
+checks and the sign-off configuration to release 1.1's, and `ECO=2` puts them
+under `build/eco2/` with 1.1's RTL and netlist and 1.2's configuration.
+`make views` (or `make ECO=1 views`, `make ECO=2 views`) writes the hand-off
+views (see `doc/integration.rst`). `make signoff` signs off release 1.2: it
+builds the three layouts and the views, runs the whole sign-off for both workloads,
 then every project check that stands for a target or a requirement
 (`check-floorplan`, `check-chains`, `check-route`, `check-targets`, `skew`,
 `margins`, `scan-shift`, `x-check`, `register-ack`, `macro-power`,
 `equivalence`, `equivalence-case`, `equivalence-gate-case`, `check-pins`,
 `check-views`, `register-reset-order`, `register-reset-order-netlist`,
-`reset-cases`, `x-check-netlist`), and ends with one line for each in
-`build/eco/logs/signoff_summary.txt`, failing if any fails. `make release` is
-`make signoff` with the release bars on both whole runs, and `make signoff-1.0`
-signs off release 1.0 the same way. Results go to `build/` (or `BUILD=...`),
+`reset-cases`, `x-check-netlist`, `check-spares`), and ends with one line for
+each in `build/eco2/logs/signoff_summary.txt`, failing if any fails. `make
+release` is `make signoff` with the release bars on both whole runs, and `make
+signoff-1.1` and `make signoff-1.0` sign off releases 1.1 and 1.0 the same
+way. Results go to `build/` (or `BUILD=...`),
 and a stage reruns only when the content of its inputs changes. CI leaves out,
 for their run time, the whole sign-off runs and the check that reads them
 (`macro-power`), and the damaged netlists that the equivalence checker must
