@@ -4,8 +4,9 @@ Platypus-PAL integration notes
 Platypus-PAL is one flat ASAP7 block, ``platypus_pal``, of 379.62 x 189.81 um
 (72,056 um2) with 20 SRAM macros, clocked at 1.05 GHz. The chip places one
 instance in each of its eight encode pipes. This manual gives what the chip
-needs to place, route, time, test and supply an instance. Figures come from the
-release run named in the README, on the layout that ``make gds`` builds.
+needs to place, route, time, test and supply an instance. Figures come from
+release 1.0's release run named in the README, on the layout that ``make gds``
+builds, unless a section names release 1.1 or 1.2.
 
 Views
 -----

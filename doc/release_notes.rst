@@ -42,9 +42,11 @@ order, the LEF (equal to 1.0's byte for byte), the power grid, the clock tree
 (cells, places and sinks; the spare flops' clocks are tied low), the chains and
 their description.
 
-Release 1.2 has passed both whole sign-off runs with ``--record`` in the
-working build folder; its release run, one ``make release`` from a fresh clone
-into an empty build folder, has not been made yet.
+Release 1.2 is commit 07126cb. Its release run, one ``make release`` from a
+fresh clone of 07126cb into an empty build folder, gave SIGNOFF PASS with the
+release bars for both workloads (31 checks passed, lock and record compared)
+and passed all 20 project checks; it rebuilt the final DEFs of 1.0, 1.1 and 1.2
+byte for byte (``runs/release_1.2.rst``).
 
 Release 1.1
 -----------

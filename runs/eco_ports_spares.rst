@@ -113,7 +113,8 @@ dry run below on the byte-equal layout (``check-floorplan``, ``scan-shift``,
 ``x-check``, ``register-ack``, ``check-views``, ``register-reset-order``,
 ``register-reset-order-netlist``, ``reset-cases``, ``x-check-netlist``).
 ``make signoff`` itself was stopped in its project checks to land the session,
-so its one-line summary of all 20 checks was not written. ``make ECO=2
+so its one-line summary of all 20 checks was not written here; the release run
+wrote it, all 20 passing (``runs/release_1.2.rst``). ``make ECO=2
 macro-power`` on the two whole runs passed (all 20 macros counted at or above
 the specification's figures in both workloads, and the short case fails).
 
@@ -302,9 +303,6 @@ pending ports, 60 ps case within 2 ps, largest 1.18 ps), ``check-spares``,
 Open
 ----
 
-- The release run of 1.2: one ``make release`` from a fresh clone of the 1.2
-  commit into an empty build folder, started early in a session, to be recorded
-  as ``runs/release_1.2.rst``.
 - 76 ports miss 2 ps with a BUFx4 driver and stay in ``signoff/pending``: the
   north-edge inputs, whose pins stand 85 um from the nearest row, and
   ``scan_out`` in shift mode, from ``scan_clk``'s port net in the frozen clock

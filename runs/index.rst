@@ -304,3 +304,13 @@ Runs
      - 0
      - 125,485
      - 46,754
+   * - release 1.2, ``make release`` from a fresh clone (``release_1.2.rst``)
+     - 07126cb, layout as at 5c214bc
+     - SIGNOFF PASS both workloads with the release bars, every project check passes
+     - +16.7 (func SS)
+     - 0
+     - +11.8 (func FF)
+     - 0
+     - 0
+     - 125,485
+     - 46,754

@@ -27,40 +27,47 @@ the script and planner in `eco/release_1.2/`, and `make ECO=2` builds them on
 the database that `make ECO=1 gds` builds (`runs/eco_ports_spares.rst`). What
 changed for the chip is in `doc/release_notes.rst`.
 
-Release 1.2 is not released yet: both whole runs of
-`signoff/platypus_pal_1.2.toml` were made with `--record` in the working build
-folder, and the release run (`make release` from a fresh clone into an empty
-build folder) is still to come. The table gives the targets against those
-runs: "1.2 whole runs" names `signoff run signoff/platypus_pal_1.2.toml
---record` for both workloads on the layout of 5c214bc (configuration of
-47ad561), and "1.2 checks" the project checks of `make signoff` with `ECO=2`
-in the same folder (its last 14 run four at a time by the same commands, as
-`runs/eco_ports_spares.rst` says). SRAM figures are estimates.
+Release 1.2 is commit 07126cb (layout built since 5c214bc, sign-off
+configuration `signoff/platypus_pal_1.2.toml` as at 47ad561). Both workloads
+passed the whole sign-off run with the release bars (SIGNOFF PASS, 31 checks
+passed with the lock and the record compared, 3 not applicable, nothing left
+unrun), and all 20 project checks passed, in one uninterrupted `make release`
+from a fresh clone of 07126cb into an empty build folder
+(`runs/release_1.2.rst`, 3 h 27 min on 15 cores, 2026-12-24 23:55 to
+2026-12-25 03:22 UTC). It rebuilt the final DEFs of 1.0, 1.1 and 1.2 byte for
+byte (1.2: MD5 d6c868e0). The table gives the targets against that run:
+"release run" names its whole runs of `signoff run
+signoff/platypus_pal_1.2.toml --release` and "release checks" its project
+checks with `ECO=2`. Every figure equals that of the earlier 1.2 runs in the
+working build folder (`runs/eco_ports_spares.rst`). SRAM figures are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, function and shift workloads | SIGNOFF PASS | func: SIGNOFF PASS, 30 passed, not applicable antenna, levels, faults and record (recording); shift: SIGNOFF PASS, 30 passed, the same four not applicable | 1.2 whole runs |
-| Frozen database | ports, pins, pin order, outline, placement (moved port buffers excepted), clock tree (spare flops excepted, no sink) and V7 to M9 unchanged | 11 of 11 frozen items pass; 2,736 cells added, 0 removed, 120 moved, 1,920 nets rerouted, within the goals set from the plan | sign-off `frozen` and `goals`, 1.2 whole runs |
-| Hand-off models with a BUFx4 at each input and 4 fF on each output | within 2 ps of flat timing at every port, SS and FF, both modes | south edge within 2 ps (largest -1.65 ps); 76 north-edge and `scan_out` ports miss and are pending: register port and resets up to -8.2 / +3.8 ps, `scan_in` -7.4 / +3.8 ps, `scan_out` in shift -16.2 / +13.7 ps (setup / hold) | `make ECO=2 check-views`, 1.2 checks |
-| Hand-off models with 60 ps edges | within 2 ps | every port within 2 ps, largest 1.18 ps (`reg_rdata[28]` hold, func SS) | `make ECO=2 check-views`, 1.2 checks |
-| Spares against the plan | 12 cells a group, each input tied by its own tie, none chained, every row site within 20 um of a whole group | 114 groups, 2,736 spare and tie cells, 246 um2 (1.19 % of standard-cell area), every one of 2,457,258 row sites covered | `make ECO=2 check-spares`, 1.2 checks |
-| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16.7 ps func SS (port path `index_ready`), +62.3 shift SS; +186.9 / +222.3 at FF | sign-off `slack`, 1.2 whole runs |
+| Sign-off verdict, function and shift workloads | SIGNOFF PASS with the release bars | SIGNOFF PASS in both, 31 checks pass, 3 not applicable (antenna, levels, faults), lock and record compared | release run |
+| Frozen database | ports, pins, pin order, outline, placement (moved port buffers excepted), clock tree (spare flops excepted, no sink) and V7 to M9 unchanged | 11 of 11 frozen items pass; 2,736 cells added, 0 removed, 120 moved, 1,920 nets rerouted, within the goals set from the plan | sign-off `frozen` and `goals`, release run |
+| Project checks of `make signoff` | all pass | 20 of 20 pass: 1.1's 19 and `check-spares` (`build/eco2/logs/signoff_summary.txt`, `macro-power` on the whole runs) | release checks |
+| Hand-off models with a BUFx4 at each input and 4 fF on each output | within 2 ps of flat timing at every port, SS and FF, both modes | south edge within 2 ps (largest -1.65 ps); 76 north-edge and `scan_out` ports miss and are pending: register port and resets up to -8.2 / +3.8 ps, `scan_in` -7.4 / +3.8 ps, `scan_out` in shift -16.2 / +13.7 ps (setup / hold) | `make ECO=2 check-views`, release checks |
+| Hand-off models with 60 ps edges | within 2 ps | every port within 2 ps, largest 1.18 ps (`reg_rdata[28]` hold, func SS) | `make ECO=2 check-views`, release checks |
+| Spares against the plan | 12 cells a group, each input tied by its own tie, none chained, every row site within 20 um of a whole group | 114 groups, 2,736 spare and tie cells, 246 um2 (1.19 % of standard-cell area), every one of 2,457,258 row sites covered | `make ECO=2 check-spares`, release checks |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +16.7 ps func SS (port path `index_ready`), +62.3 shift SS; +186.9 / +222.3 at FF | sign-off `slack`, release run |
 | Hold at SS and FF, both modes | slack >= 0 | +30.9 ps at SS, +11.8 func FF (port path `scan_in[3]`), +13.5 shift FF | as above |
-| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.3 ps; hold +29.6 func SS, +13.7 func FF and shift FF, +32.2 shift SS (flow timing, extracted) | `make ECO=2 margins`, 1.2 checks |
-| Skew, core domain in func / each shift group | <= 60 ps | 25.5 / 21.5 (rise) and 19.5 (fall) ps at SS; 20.9 / 23.6 and 16.7 at FF | `make ECO=2 skew`, 1.2 checks |
-| SLVT share | <= 32 % of cells | 10.3 % | `make ECO=2 check-targets`, 1.2 checks |
-| Hold buffers | < 7 % of cell area | 4.46 % (spare buffers not counted; spares count in the cell area) | `make ECO=2 check-targets`, 1.2 checks |
-| Scan chains | 16, within two flops | 1,715 to 1,717 flops, as in 1.1; the 228 spare flops off the chains | `make ECO=2 check-chains`, `scan-shift`, 1.2 checks |
-| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.3 mW (estimates) | sign-off `power` and `ir`, 1.2 whole runs |
-| Die area, throughput | at most 72,700 um2; <= 1120 cycles | 72,056 um2; 520 x 2 = 1040 | sign-off `goals`, 1.2 whole runs |
-| Equivalence | the final netlist equals 1.1's patched RTL | equivalent, spares in no cone (`make ECO=2 equivalence`); sign-off `equiv` and `rtl` pass | 1.2 checks, 1.2 whole runs |
+| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.3 ps; hold +29.6 func SS, +13.7 func FF and shift FF, +32.2 shift SS (flow timing, extracted) | `make ECO=2 margins`, release checks |
+| Skew, core domain in func / each shift group | <= 60 ps | 25.5 / 21.5 (rise) and 19.5 (fall) ps at SS; 20.9 / 23.6 and 16.7 at FF | `make ECO=2 skew`, release checks |
+| SLVT share | <= 32 % of cells | 10.3 % | `make ECO=2 check-targets`, release checks |
+| Hold buffers | < 7 % of cell area | 4.46 % (spare buffers not counted; spares count in the cell area) | `make ECO=2 check-targets`, release checks |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops, as in 1.1; the 228 spare flops off the chains | `make ECO=2 check-chains`, `scan-shift`, release checks |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.1 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.3 mW (estimates) | sign-off `power` and `ir`, release run |
+| Die area, throughput | at most 72,700 um2; <= 1120 cycles | 72,056 um2; 520 x 2 = 1040 | sign-off `goals`, release run |
+| Equivalence | the final netlist equals 1.1's patched RTL | equivalent, spares in no cone (`make ECO=2 equivalence`); sign-off `equiv` and `rtl` pass | release checks, release run |
 
 The port budgets' clock reference stays put within 0.5 ps: the register
 nearest the mean core-clock arrival reads 362.1 / 417.9 ps (early / late) at
 SS on 1.1 and 362.0 / 418.0 ps on 1.2, and 227.2 / 259.1 against 226.8 /
-259.5 ps at FF (`make ECO=1 views` and `make ECO=2 views`).
+259.5 ps at FF (`make ECO=1 views` in the working build folder, `make ECO=2
+views` there and again in the release run).
 
-Open for 1.2: the release run; the 76 ports in `signoff/pending`; no
+Open for 1.2: the 76 ports in `signoff/pending`; no
 metal-only fix has been tried on the spares (design review S4, S5).
 
 ## Release 1.1
