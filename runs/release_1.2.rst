@@ -250,5 +250,16 @@ Not run here
 ------------
 
 ``make signoff-1.1`` and ``make signoff-1.0``, which sign off the earlier
-releases, were not run; their layouts were rebuilt byte-equal as above, as the
-first steps of this run.
+releases, were not run in full; their layouts were rebuilt byte-equal as above,
+as the first steps of this run. To see that 1.1's configuration still runs on
+what the 1.2 tree builds, the release clone then ran ``make ECO=1 views`` and
+``signoff run signoff/platypus_pal_eco.toml -D workload=func -j 4 --only
+lock,rebuilt,frozen,goals,slack`` (03:25 to 04:00 UTC, beside a dry run of
+continuous integration). ``lock``, ``rebuilt`` (1.1's committed LEF and
+Liberty equal the rebuilt ones), ``frozen`` (13 of 13 against 1.0's database)
+and ``slack`` (33 of 33; setup +16.7 ps and hold +12.5 ps, 1.1's figures)
+passed. ``goals`` failed, and the run's verdict is SIGNOFF FAIL: two of its
+goals, the throughput and the die area, are measured by checks that the
+``--only`` list left out (``bench`` and ``placement``), and the command
+reports such a goal as failed. That verdict says nothing of 1.1; its sign-off
+stands on its own release run (``runs/release_1.1.rst``).
