@@ -263,3 +263,14 @@ goals, the throughput and the die area, are measured by checks that the
 ``--only`` list left out (``bench`` and ``placement``), and the command
 reports such a goal as failed. That verdict says nothing of 1.1; its sign-off
 stands on its own release run (``runs/release_1.1.rst``).
+
+Continuous integration
+----------------------
+
+After the release run, a dry run of ``.ci/run`` in a fresh clone of 668c034
+(this record's first commit, whose files differ from 07126cb's only in run
+records and documents) beside the working checkout, with the CI cache empty,
+passed (exit 0) in 3,888 s, from 03:25 to 04:30 UTC on 2026-12-25. For its
+first 35 minutes the partial run of 1.1's configuration above ran beside it. It
+rebuilt release 1.2's final DEF byte for byte (MD5 d6c868e0) and passed 1.2's
+checks, ending with the proof of the routed netlist against the patched RTL.

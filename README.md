@@ -179,11 +179,12 @@ the final netlist to the patched RTL. The checks that only the earlier releases
 need left CI with 1.2 and stay as make targets: `make ci-1.0` (1.0's census of
 inverters, chain, route, target, skew, margin, view and equivalence checks) and
 `make ECO=1 eco-ci` (1.1's). A dry run of `.ci/run` in a fresh clone of
-47ad561 with an empty cache passed in 5,705 s (95 minutes), beside the two
-whole sign-off runs of 1.2 (a load of about 19 on 15 cores); it rebuilt the
-final DEFs of 1.0, 1.1 and 1.2 byte for byte. That is within the 180-minute
-limit and over the 30 minutes aimed at; a run with a warm cache rebuilds no
-stage whose inputs are unchanged.
+668c034 with an empty cache passed in 3,888 s (65 minutes, 2026-12-25 03:25 to
+04:30 UTC), beside a partial sign-off run of 1.1 for its first 35 minutes; it
+rebuilt the final DEFs of 1.0, 1.1 and 1.2 byte for byte. An earlier dry run of
+47ad561 took 5,705 s beside the two whole sign-off runs of 1.2. That is within
+the 180-minute limit and over the 30 minutes aimed at; a run with a warm cache
+rebuilds no stage whose inputs are unchanged.
 
 `make gds` rebuilds release 1.0's layout stages from the committed files,
 `make ECO=1 gds` its ECO on top and `make ECO=2 gds` release 1.2's ECO on
