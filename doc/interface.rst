@@ -138,6 +138,11 @@ is high it stays high, with the data stable, until the beat transfers. Ready
 may rise and fall in any cycle, and the block never makes its ready wait for
 its own valid or the other way round.
 
+The outputs are not independent. An output that is held off stops the other
+outputs and both inputs once the units behind it fill the block's buffers.
+With the summary held, for example, the reconstruction and the index stream
+stop too.
+
 Pixel input
 ~~~~~~~~~~~
 
@@ -300,8 +305,9 @@ Each unit sends three beats, tagged in bits 31:30, in this order.
      - 29:0
      - distortion
 
-A unit's summary leaves after its first index stream beat and may leave before
-or after its last.
+Bits not listed are zero (bits 19:11 of the tag 0 beat). A unit's summary
+leaves after its first index stream beat and may leave before or after its
+last.
 
 Register port
 -------------
@@ -319,15 +325,25 @@ The register port runs on ``ctrl_clk`` with a four-phase handshake:
 #. The block drops ``reg_ack``. The master may raise ``reg_req`` again in the
    cycle after it sees ``reg_ack`` low.
 
-An access takes about 10 control cycles. One access is in flight at a time, so
-a read never meets a write on the port.
+At the rated clocks ``reg_ack`` is high at the fifth rising edge of
+``ctrl_clk`` after the edge from which the master drives ``reg_req`` high,
+whatever the phase between the two clocks. While the core is in reset the
+access waits, and ``reg_ack`` comes later. One access is in flight at a time,
+so a read never meets a write on the port.
+
+``reg_req`` is ignored while the control side is in reset. A request that is
+still high when the control reset ends is taken as a new access, which is the
+repeat that the master owes.
 
 Registers
 ~~~~~~~~~
 
 ``reg_addr`` is a word address. Reads of an address not listed return zero and
-writes to it are ignored. Reads of a read-write register return the written
-value, which may not be active yet.
+writes to it are ignored. Bits outside a register's listed bits are not stored
+and read as zero. Writes to the read-only registers ``IDENTITY`` and ``STATUS``
+are ignored and acknowledge with the register's value, and a write to
+``STATUS`` requests no commit. Reads of a read-write register return the
+written value, which may not be active yet.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +371,9 @@ value, which may not be active yet.
      - read-write
      - 0
      - 0
-     - a write of 1 requests a commit; reads return the pending flag
+     - a write with bit 0 high requests a commit, a write with bit 0 low has
+       no effect and leaves a pending commit pending, and reads return the
+       pending flag
    * - 0x03
      - ``WEIGHTS``
      - read-write
@@ -411,8 +429,9 @@ Where requests meet
      - units already accepted keep their values; the new values hold from the
        next descriptor of unit 0
    * - a commit request in the cycle in which a descriptor of unit 0 is accepted
-     - that descriptor takes the old values, and the commit waits for the next
-       descriptor of unit 0
+     - that descriptor takes the values of a commit already pending, or the old
+       values when none is pending, and the new request stays pending for the
+       next descriptor of unit 0
    * - a read of a register just written
      - returns the written value
    * - a unit switch while a palette arrives
@@ -442,10 +461,17 @@ Each reset pin must be held low for at least 4 periods of its own clock (3.81 ns
 for ``core_rst_n``, 40 ns for ``ctrl_rst_n``), at any phase, and may be asserted
 in any cycle. Either can be applied alone or both together. At power-up both
 pins are low from the time the supplies are up and can be released in either
-order. While the core domain is in reset every valid and ready output of the
-five streams is low, and while the control side is in reset ``reg_ack`` is low.
-The domain sees the falling pin 2 to 3 cycles late, so a beat in those cycles
-may be lost. After the pin rises, the first transfer can happen within 4 cycles.
+order.
+
+Edges in this section are rising edges of the domain's clock, counted from the
+pin's change (edge 1 is the first after it). After the pin falls, a beat that
+transfers at edges 1 to 3 may be lost. Every valid and ready output of the five
+streams (``reg_ack`` for the control reset) is low from edge 4 after the pin
+falls to edge 3 after it rises, so the first transfer can happen at edge 4 after
+the pin rises. The control side takes ``reg_req`` again from edge 3 after its
+pin rises. Each of these edges is one later where the domain's synchronizer
+misses its first edge.
+
 After a core reset the inputs are framed again as described in
 :doc:`specification`, which also gives what each reset does to a register
 access. Release 1.0 needs ``core_rst_n`` released no earlier than

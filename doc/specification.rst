@@ -30,8 +30,10 @@ get an inverter behind the flop (``runs/inverter_recovery.rst``), and the hold
 margin for the chip adds 3,816 buffers, most of them on scan inputs
 (``runs/hold_margin.rst``).
 
-A unit interval of at most ``1120 / LANES`` core cycles (280 at four lanes) is
-required for every unit, whatever its content.
+The unit interval is the number of core cycles between the header beats of
+consecutive units on the index stream, with every input valid and every output
+ready in every cycle. An interval of at most ``1120 / LANES`` core cycles (280
+at four lanes) is required for every unit, whatever its content.
 
 Data organization
 -----------------
@@ -138,7 +140,7 @@ bank, ``s = qp_eff / 6`` and ``m = qp_eff mod 6``, each component ``v`` of an
 escape is quantized and rebuilt as::
 
    level = min(1023, (v QS[m] + 2^(13 + s)) >> (14 + s))
-   rebuilt = min(1023, ((level LS[m]) << s) + 32) >> 6)
+   rebuilt = min(1023, (((level LS[m]) << s) + 32) >> 6)
 
 With the default tables and ``qp_eff = 4`` the level equals the value.
 
@@ -396,10 +398,11 @@ reset returns the written register to its reset value, so the master repeats
 such a write if it must hold.
 
 A control reset clears the control side of the register port. ``reg_ack`` is
-low while it is applied. The core stops taking requests 2 or 3 core cycles
-after the pin falls and takes them again 2 or 3 core cycles after the pin rises.
-An access that the control reset interrupts is performed at most once, and the
-master repeats it.
+low while it is applied. From the third core edge after the pin falls the core
+takes no request, and it can take one again from the third core edge after the
+pin rises (the fourth where ``u_register_port.u_control_sync`` misses its first
+edge). An access that the control reset interrupts is performed at most once,
+and the master repeats it.
 
 Each reset pin must be held low for at least 4 periods of its own clock (3.81
 ns for the core, 40 ns for the control side), at any phase of that clock. For
@@ -410,10 +413,16 @@ and the next edge clears the request. The cleared request reaches the core
 through ``u_register_port.u_req_sync`` within 3 core cycles, and the core sees
 the pin high no earlier than one core cycle after it rises. With the pin low
 for 40 ns the request is therefore low at the core at least 7 ns before the core
-takes requests again. A reset is seen by its domain 2 or 3 cycles after the pin
-falls, and a transfer in those cycles may be lost. After the pin rises, the
-domain leaves reset within 3 cycles, and the first transfer can happen in the
-next cycle.
+takes requests again.
+
+The edges of a reset are rising edges of the domain's clock, edge 1 being the
+first after the pin changes. The synchronizer passes the pin at edge 2, and the
+domain's registers act on it from edge 3. After the pin falls, a beat that
+transfers at edges 1 to 3 may be lost, and every valid and ready output
+(``reg_ack`` on the control side) is low from edge 4. After the pin rises, the
+first stream transfer can happen at edge 4, and the control side takes
+``reg_req`` from edge 3. Each of these edges is one later where the synchronizer
+misses its first edge.
 
 Release 1.0 lacks the core-side synchronizer. There, with both resets released
 at their minimum lengths, the core can leave reset before the control reset has
