@@ -34,6 +34,11 @@ simulate_netlist = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed 1 --
 simulate_rtl_set = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) -G $(2) --seed 1 --threads $(CHECK_THREADS) \
 	--no-assert $(SIM_INCLUDES) $(3) > $(4) 2>&1
 
+# $(call simulate_rtl_asserted,TOP,PARAMETER=VALUE,FILES,LOG): registers start at zero in place of X,
+# so that the RTL's own assertions can stay on from time zero
+simulate_rtl_asserted = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) -G $(2) --seed 1 --threads $(CHECK_THREADS) \
+	--x-initial 0 $(SIM_INCLUDES) $(3) > $(4) 2>&1
+
 # $(call simulate_netlist_set,TOP,PARAMETER=VALUE,FILES,LOG)
 simulate_netlist_set = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) -G $(2) --seed 1 --threads $(CHECK_THREADS) \
 	-nospecify $(SIM_INCLUDES) $(3) > $(4) 2>&1
