@@ -3,12 +3,17 @@ BUILD ?= build
 # build folder, a sign-off configuration and RTL of its own; the frozen design keeps BUILD
 # ECO=2 selects release 1.2, the port-buffer and spare-cell ECO of eco/release_1.2/ on release 1.1's
 # routed database, with 1.1's RTL and synthesized netlist
+# ECO=3 selects release 1.3, the four-lane interval patch of eco/release_1.3/ on 1.1's RTL, which
+# leaves two lanes unchanged, so 1.2's layout and 1.1's synthesized netlist stand
 ifeq ($(ECO),1)
 STAGE_BUILD := $(BUILD)/eco
 SIGNOFF_CONFIG := signoff/platypus_pal_eco.toml
 else ifeq ($(ECO),2)
 STAGE_BUILD := $(BUILD)/eco2
 SIGNOFF_CONFIG := signoff/platypus_pal_1.2.toml
+else ifeq ($(ECO),3)
+STAGE_BUILD := $(BUILD)/eco3
+SIGNOFF_CONFIG := signoff/platypus_pal_1.3.toml
 else
 STAGE_BUILD := $(BUILD)
 SIGNOFF_CONFIG := signoff/platypus_pal.toml
@@ -30,7 +35,7 @@ endif
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-ifeq ($(ECO),2)
+ifneq ($(filter 2 3,$(ECO)),)
 SYNTH_DIR := $(BUILD)/eco/synth
 else
 SYNTH_DIR := $(STAGE_BUILD)/synth
@@ -53,6 +58,12 @@ RTL_FILES := $(addprefix $(BUILD)/eco/,$(FROZEN_RTL_FILES))
 RTL_READY := release-1.1-rtl
 PLACE_RESULTS := $(FROZEN_RESULTS)
 PLACE_READY := frozen-layout
+else ifeq ($(ECO),3)
+FROZEN_RTL_FILES := $(RTL_FILES)
+RTL_FILES := $(addprefix $(STAGE_BUILD)/,$(FROZEN_RTL_FILES))
+RTL_READY := $(STAGE_BUILD)/rtl.done
+PLACE_RESULTS := $(FROZEN_RESULTS)
+PLACE_READY := frozen-layout
 else
 RTL_READY :=
 PLACE_RESULTS := $(RESULTS)
@@ -62,7 +73,8 @@ endif
 .PHONY: all synth inverters inverters-routed floorplan place scan cts global-route route eco gds check-chains skew early signoff-timing \
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
 	views check-pins check-views release register-ack register-reset-order signoff-checks signoff-1.0 frozen-layout \
-	x-check-netlist register-reset-order-netlist reset-cases eco-ci function-bench eco2-ci ci-1.0 signoff-1.1 check-spares
+	x-check-netlist register-reset-order-netlist reset-cases eco-ci function-bench eco2-ci ci-1.0 signoff-1.1 check-spares \
+	lane-interval eco3-ci signoff-1.2
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -73,12 +85,20 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC) $(SYNTH_SCRIPTS) /opt/signoff/sdc.tcl
-$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_READY)
+# release 1.3 keeps 1.1's synthesized netlist, which its own check proves equal to the patched RTL
+ifeq ($(ECO),3)
+SYNTH_RTL_FILES := $(addprefix $(BUILD)/eco/,$(FROZEN_RTL_FILES))
+SYNTH_READY := release-1.1-rtl
+else
+SYNTH_RTL_FILES := $(RTL_FILES)
+SYNTH_READY := $(RTL_READY)
+endif
+SYNTH_INPUTS := $(SYNTH_RTL_FILES) $(SDC) $(SYNTH_SCRIPTS) /opt/signoff/sdc.tcl
+$(SYNTH_DIR)/inputs.sha256: FORCE $(SYNTH_READY)
 	$(call input_hash,$(SYNTH_INPUTS),$(TOP) $(NUM_CORES))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
-	$(call synthesize,$(abspath $(SYNTH_DIR)),$(TOP),$(RTL_FILES),$(SDC))
+	$(call synthesize,$(abspath $(SYNTH_DIR)),$(TOP),$(SYNTH_RTL_FILES),$(SDC))
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 ifeq ($(ECO),)
@@ -175,8 +195,10 @@ $(RESULTS)/eco.odb: $(RESULTS)/eco.sha256
 	@cat $(REPORTS)/eco_summary.rpt
 else ifeq ($(ECO),1)
 include eco/eco.mk
-else
+else ifeq ($(ECO),2)
 include eco/release_1.2/stage.mk
+else
+include eco/release_1.3/stage.mk
 endif
 
 # the GDS holds the dates of its writing, so what depends on it hashes the GDS's inputs instead
@@ -213,7 +235,7 @@ inverters-routed: $(RESULTS)/eco.odb
 		--detail $(REPORTS)/final_inverters.tsv
 
 # chain rules on the scan netlist, and on a bad case that must fail
-ifneq ($(filter 1 2,$(ECO)),)
+ifneq ($(filter 1 2 3,$(ECO)),)
 CHAIN_NETLIST := $(RESULTS)/final.v
 else
 CHAIN_NETLIST := $(RESULTS)/scan.v
@@ -329,10 +351,21 @@ X_CHECK := $(CHECKS_DIR)/x_check
 HARNESS := tests/harness/platypus_pal_harness.svh
 SIM_INCLUDES := -I $(dir $(HARNESS))
 X_CHECK_FILES = tests/models/cells.v tests/models/macros.v tests/x_check/x_check_tb.sv
+# release 1.3's packer has ports that the committed case lacks, so its case is the patched packer
+# with the same reset taken out
+ifeq ($(ECO),3)
+X_CHECK_CASE := $(X_CHECK)/output_packer_summary_unreset.sv
+X_CHECK_PACKER = $(filter %rtl/output_packer.sv,$(RTL_FILES))
+else
 X_CHECK_CASE := tests/cases/output_packer_summary_unreset.sv
+endif
 x-check: $(RTL_READY)
-	$(call need_files,$(RTL_FILES) $(X_CHECK_FILES) $(X_CHECK_CASE) $(HARNESS))
 	@mkdir -p $(X_CHECK)
+ifeq ($(ECO),3)
+	sed "/summary_valid <= 1'b0;/d" $(X_CHECK_PACKER) > $(X_CHECK_CASE)
+	@! cmp -s $(X_CHECK_PACKER) $(X_CHECK_CASE) || { echo "FAIL x-check: the damaged copy equals the RTL"; exit 1; }
+endif
+	$(call need_files,$(RTL_FILES) $(X_CHECK_FILES) $(X_CHECK_CASE) $(HARNESS))
 	@if $(call simulate_rtl,x_check_tb,$(patsubst %rtl/output_packer.sv,$(X_CHECK_CASE),$(RTL_FILES)) $(X_CHECK_FILES),$(X_CHECK)/case.log); then \
 		$(call must_fail,$(X_CHECK_CASE),$(X_CHECK)/case.log,FAIL summary_valid)
 	@$(call simulate_rtl,x_check_tb,$(RTL_FILES) $(X_CHECK_FILES),$(X_CHECK)/sim.log) \
@@ -377,7 +410,7 @@ register-reset-order: $(RTL_READY)
 	done; \
 	if [ $$status = 0 ]; then echo "register_reset_order: PASS, 3 orders from X and $$((3 * $(RESET_ORDER_SEEDS))) drawn power-up states"; \
 	else echo "register_reset_order: FAIL"; exit 1; fi
-ifneq ($(filter 1 2,$(ECO)),)
+ifneq ($(filter 1 2 3,$(ECO)),)
 	@if $(call simulate_rtl_set,reset_order_tb,RELEASE_ORDER=0,$(FROZEN_RTL_FILES) $(RESET_ORDER_FILES),$(RESET_ORDER)/frozen.log); then \
 		$(call must_fail,release 1.0's RTL in the core-first order,$(RESET_ORDER)/frozen.log,FAIL register)
 endif
@@ -404,7 +437,7 @@ register-reset-order-netlist:
 	done; \
 	if [ $$status = 0 ]; then echo "register_reset_order: PASS on $(RESULTS)/final.v, 3 orders from X and $$((3 * $(RESET_ORDER_NETLIST_SEEDS))) drawn power-up states"; \
 	else echo "register_reset_order: FAIL on $(RESULTS)/final.v"; exit 1; fi
-ifneq ($(filter 1 2,$(ECO)),)
+ifneq ($(filter 1 2 3,$(ECO)),)
 	python3 scripts/netlist_copy.py $(FROZEN_RESULTS)/final.v $(RESET_ORDER_NETLIST)/frozen.v
 	@if $(call simulate_netlist_set,reset_order_tb,RELEASE_ORDER=0,$(NETLIST_MODELS) $(RESET_ORDER_NETLIST)/frozen.v tests/reset_order/reset_order_tb.sv,$(RESET_ORDER_NETLIST)/frozen.log); then \
 		$(call must_fail,release 1.0's netlist in the core-first order,$(RESET_ORDER_NETLIST)/frozen.log,FAIL register)
@@ -424,9 +457,35 @@ reset-cases: $(RTL_READY)
 	@grep "^reset_cases: PASS" $(RESET_CASES)/sim.log || { echo "FAIL reset-cases: no result in $(RESET_CASES)/sim.log"; exit 1; }
 	@$(call drawn_states,rtl,$(RESET_CASES)/drawn,reset_cases_tb,1,$(RESET_CASES_SEEDS),,+case=minimum,$(RTL_FILES) $(RESET_CASES_FILES))
 	@echo "reset_cases: PASS, every case and $(RESET_CASES_SEEDS) drawn start states at the minimum lengths"
-ifneq ($(filter 1 2,$(ECO)),)
+ifneq ($(filter 1 2 3,$(ECO)),)
 	@if $(call simulate_rtl,reset_cases_tb,+case=core_sweep $(FROZEN_RTL_FILES) $(RESET_CASES_FILES),$(RESET_CASES)/frozen.log); then \
 		$(call must_fail,release 1.0's RTL with a core reset in each core cycle of a transfer,$(RESET_CASES)/frozen.log,FAIL core reset in each core cycle)
+endif
+
+# the unit interval at full rate, between consecutive header beats, on the RTL at four and at two
+# lanes with the RTL's own assertions on; release 1.2's RTL at four lanes must fail
+LANE_INTERVAL := $(CHECKS_DIR)/lane_interval
+LANE_INTERVAL_FILES = tests/models/cells.v tests/models/macros.v tb/pal_model_pkg.sv tb/pal_stimulus_pkg.sv \
+	tests/lane_interval/lane_interval_tb.sv
+LANE_INTERVAL_RUNS := screen single escape_all escape_top escape_bottom unsuitable mix alternate bands
+LANE_INTERVAL_SEEDS := 1 2
+lane-interval: $(RTL_READY) $(if $(filter 3,$(ECO)),release-1.1-rtl)
+	$(call need_files,$(RTL_FILES) $(LANE_INTERVAL_FILES))
+	@mkdir -p $(LANE_INTERVAL)
+	@status=0; runs=0; for lanes in 4 2; do for run in $(LANE_INTERVAL_RUNS); do for seed in $(LANE_INTERVAL_SEEDS); do \
+		log=$(LANE_INTERVAL)/lanes$${lanes}_$${run}_$$seed.log; runs=$$((runs + 1)); \
+		$(call simulate_rtl_asserted,lane_interval_tb,LANES=$$lanes,+test=$$run +seed=$$seed $(RTL_FILES) $(LANE_INTERVAL_FILES),$$log) \
+			|| status=1; \
+		tail -1 $$log | grep -q "^BENCH PASS" || status=1; \
+		echo "lanes $$lanes $$run seed $$seed: $$(tail -1 $$log), $$(grep -h "^FIGURE" $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	done; done; done; \
+	longest=$$(cat $(LANE_INTERVAL)/lanes4_*.log | grep -h "^FIGURE unit_interval_max" | cut -d' ' -f3 | sort -n | tail -1); \
+	if [ $$status = 0 ]; then echo "lane_interval: PASS, $$runs runs, longest interval at four lanes $$longest cycles"; \
+	else echo "lane_interval: FAIL"; exit 1; fi
+ifeq ($(ECO),3)
+	@if $(call simulate_rtl_asserted,lane_interval_tb,LANES=4,+test=screen +seed=1 $(SYNTH_RTL_FILES) $(LANE_INTERVAL_FILES),$(LANE_INTERVAL)/release_1.2.log) \
+		&& tail -1 $(LANE_INTERVAL)/release_1.2.log | grep -q "^BENCH PASS"; then \
+		$(call must_fail,release 1.2's RTL at four lanes,$(LANE_INTERVAL)/release_1.2.log,header 296 cycles after)
 endif
 
 # no unknown control output after both resets, on the routed netlist with the platform's cell models
@@ -592,9 +651,9 @@ check-views:
 		$(call layout,scripts/view_harness.tcl,$(CHECK_VIEWS)/$$folder/$$run.log) \
 		|| { echo "FAIL check-views: no report of $$run$$suffix, see $(CHECK_VIEWS)/$$folder/$$run.log"; exit 1; }; \
 	done; done; done; done
-	python3 scripts/check_views.py $(if $(filter 2,$(ECO)),judge $(CHECK_VIEWS)/check_views_drivers.txt signoff/pending,report \
+	python3 scripts/check_views.py $(if $(filter 2 3,$(ECO)),judge $(CHECK_VIEWS)/check_views_drivers.txt signoff/pending,report \
 		$(CHECK_VIEWS)/check_views_drivers.txt) $(CHECK_VIEWS)/drivers/*.txt
-ifeq ($(ECO),2)
+ifneq ($(filter 2 3,$(ECO)),)
 	@grep -v "^view_port_scan_in\[3\] " signoff/pending > $(CHECK_VIEWS)/case/pending_without_scan_in_3
 	@if python3 scripts/check_views.py judge $(CHECK_VIEWS)/case/check_views_drivers.txt $(CHECK_VIEWS)/case/pending_without_scan_in_3 \
 		$(CHECK_VIEWS)/drivers/*.txt > $(CHECK_VIEWS)/case/judge.log 2>&1; then \
@@ -649,8 +708,9 @@ function-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(STAGE_BUILD)/signoff-function
 
 # continuous integration builds the newest release's chain through detailed routing: release 1.0's
-# layout, 1.1's ECO on it and 1.2's ECO on that, and runs 1.2's checks with the proof of its netlist
-# (make ci); the checks that only the earlier releases need stay as make ci-1.0 and make ECO=1 eco-ci
+# layout, 1.1's ECO on it and 1.2's ECO on that, which release 1.3 keeps, and runs 1.3's checks with
+# the proof of its RTL against that netlist (make ci); the checks that only the earlier releases need
+# stay as make ci-1.0, make ECO=1 eco-ci and make ECO=2 eco2-ci
 ifeq ($(ECO),1)
 eco-ci: function check-chains check-route check-targets skew margins layout-checks x-check register-ack \
 	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views equivalence
@@ -658,9 +718,13 @@ else ifeq ($(ECO),2)
 eco2-ci: function check-chains check-route check-targets skew margins layout-checks x-check register-ack \
 	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views \
 	check-spares equivalence
+else ifeq ($(ECO),3)
+eco3-ci: function lane-interval check-chains check-route check-targets skew margins layout-checks x-check register-ack \
+	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views \
+	check-spares equivalence
 else
 ci: check-floorplan early
-	$(MAKE) --no-print-directory ECO=2 eco2-ci
+	$(MAKE) --no-print-directory ECO=3 eco3-ci
 
 ci-1.0: function-bench inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check \
 	register-ack scan-shift views check-pins check-views equivalence
@@ -682,10 +746,13 @@ SIGNOFF_STEPS := signoff-func=^SIGNOFF signoff-shift=^SIGNOFF check-floorplan=^u
 	macro-power=^macro_power: \
 	equivalence=equals.the.RTL equivalence-case=fails.as.it.should \
 	equivalence-gate-case=fails.as.it.should check-pins=^check_pins: check-views=^check_views:
-ifeq ($(ECO),2)
+ifneq ($(filter 2 3,$(ECO)),)
 SIGNOFF_STEPS += check-spares=^check_spares:
 endif
-ifneq ($(filter 1 2,$(ECO)),)
+ifeq ($(ECO),3)
+SIGNOFF_STEPS += lane-interval=^lane_interval:.PASS
+endif
+ifneq ($(filter 1 2 3,$(ECO)),)
 SIGNOFF_STEPS += register-reset-order=^register_reset_order:.PASS register-reset-order-netlist=^register_reset_order:.PASS \
 	reset-cases=^reset_cases:.PASS x-check-netlist=^x_check:.PASS
 endif
@@ -703,14 +770,16 @@ signoff-checks: $(RESULTS)/final.gds $(VIEWS)/views.done
 	@cat $(LOGS)/signoff_summary.txt
 	@! grep -q "^FAIL" $(LOGS)/signoff_summary.txt
 
-# release 1.2 is the one signed off; its ECO starts from release 1.1's database, which starts from
-# release 1.0's, and both are built first; make signoff-1.1 and make signoff-1.0 sign off the earlier ones
-ifeq ($(ECO),1)
-signoff: signoff-checks
-else ifeq ($(ECO),2)
+# release 1.3 is the one signed off; it keeps release 1.2's layout, whose ECO starts from release
+# 1.1's database, which starts from release 1.0's, and all are built first; make signoff-1.2,
+# signoff-1.1 and signoff-1.0 sign off the earlier ones
+ifneq ($(ECO),)
 signoff: signoff-checks
 else
 signoff:
+	$(MAKE) --no-print-directory ECO=3 signoff-checks
+
+signoff-1.2:
 	$(MAKE) --no-print-directory ECO=2 signoff-checks
 
 signoff-1.1:

@@ -174,7 +174,9 @@ Second review
      - Lanes copy the incoming set at their start, and the incoming set moves
        to the searched one only after the refinement has taken the previous
        searched set.
-     - ``test=natural`` and ``test=workload`` at full throughput, bit-exact
+     - ``test=natural`` and ``test=workload`` at full throughput, bit-exact,
+       at two lanes; ``make ECO=3 lane-interval`` at four lanes, where release
+       1.3 also releases the memories early and paces the headers
 
 After release 1.0
 -----------------

@@ -278,7 +278,9 @@ first 256 escapes in scan order. A unit needs at most 1 + 103 + 128 = 232 beats.
 Escape levels wait in a queue of escape beats ahead of the port. The queue must
 hold the backlog of a unit whose 256 escapes all lie in rows 0 to 7: those 64
 words make 128 escape beats and 26 index beats in 64 cycles, 90 beats more than
-the port moves, so the queue holds at least 96 escape beats.
+the port moves, so the queue holds at least 96 escape beats. At two lanes it
+holds 100 escape beats and the index queue 4 index beats. At four lanes they
+hold 160 and 48, for the reasons given under Throughput.
 
 Rate and distortion summary
 ---------------------------
@@ -328,7 +330,32 @@ four lanes plus the switch between units, and the refinement and the packer
 take 256 cycles a unit plus their pipelines. The switch and the drain have 24
 cycles a unit at four lanes. A unit may start its search when its CTU is loaded,
 its palette is complete, the lanes have issued the previous unit, and its index
-map and escape memory have been read out by the refinement and the packer.
+map and escape memory have been released by the unit two before it.
+
+At two lanes the lanes bound the interval at 520 cycles, and a unit's memories
+are released once the packer has taken its last word.
+
+At four lanes the lanes are free again 266 cycles after a start, but units k
+and k + 2 share their memories, and a unit holds them for 562 cycles from its
+start to its last read, so the memories and not the lanes set the pace. The
+packer therefore releases a unit's memories early, once no more than 24 of its
+words are still to be taken and the queues have room for every beat that those
+words can push. From then on it takes a word every cycle whatever the outputs
+do, so the last read comes at most 25 cycles after the release. The lanes of
+the next unit on that parity write no earlier than 38 cycles after its start,
+so no read meets a write, which the RTL asserts. A unit then holds its memories
+for about 539 cycles, and the lanes deliver a unit every 267 or 272 cycles.
+
+The stream sets a second bound at four lanes. A unit's header may leave only
+after the previous unit's last beat, and a unit whose escapes lie in its last
+rows keeps the port busy for about 90 cycles after its last word. The packer
+therefore holds each header until 272 cycles after the previous one and 96
+cycles after its own unit has started, and the queues are deep enough (160
+escape beats and 48 index beats) that the refinement can run that far ahead of
+the stream. The unit interval at four lanes is then 272 cycles for every
+content, 8 cycles under the requirement, and a CTU takes 1088 cycles. At two
+lanes neither the early release nor the pacing exists, and the logic is the
+same as without them.
 
 Clocks, resets and modes
 ------------------------
