@@ -4,7 +4,8 @@ BUILD ?= build
 # ECO=2 selects release 1.2, the port-buffer and spare-cell ECO of eco/release_1.2/ on release 1.1's
 # routed database, with 1.1's RTL and synthesized netlist
 # ECO=3 selects release 1.3, the four-lane interval patch of eco/release_1.3/ on 1.1's RTL, which
-# leaves two lanes unchanged, so 1.2's layout and 1.1's synthesized netlist stand
+# leaves two lanes unchanged, so 1.1's synthesized netlist stands, and the SRAM clock delay ECO of
+# eco/release_1.3/ on release 1.2's routed database
 ifeq ($(ECO),1)
 STAGE_BUILD := $(BUILD)/eco
 SIGNOFF_CONFIG := signoff/platypus_pal_eco.toml
@@ -506,9 +507,14 @@ SKEW_CASE := tests/cases/skew_shift_fall_over.rpt
 skew: $(RESULTS)/eco.odb
 	@rm -f $(SKEW_REPORTS)
 	$(call clock_report,$(RESULTS)/final.def,$(RESULTS)/final.spef,route)
-	python3 scripts/check_skew.py $(SKEW_REPORTS)
-	@if python3 scripts/check_skew.py $(filter-out %shift_FF.rpt,$(SKEW_REPORTS)) $(SKEW_CASE) > $(LOGS)/skew_case.log 2>&1; then \
+	python3 scripts/check_skew.py --pending signoff/pending $(SKEW_REPORTS)
+	@if python3 scripts/check_skew.py --pending signoff/pending $(filter-out %shift_FF.rpt,$(SKEW_REPORTS)) $(SKEW_CASE) \
+		> $(LOGS)/skew_case.log 2>&1; then \
 		$(call must_fail,$(SKEW_CASE),$(LOGS)/skew_case.log,FAIL fall in shift at FF)
+	@{ grep -v "^skew_func_core_SS " signoff/pending; echo "skew_func_core_SS  a row for a group that is met"; } \
+		> $(LOGS)/pending_skew_met.txt
+	@if python3 scripts/check_skew.py --pending $(LOGS)/pending_skew_met.txt $(SKEW_REPORTS) > $(LOGS)/skew_pending_case.log 2>&1; then \
+		$(call must_fail,a pending row for the met core skew,$(LOGS)/skew_pending_case.log,FAIL skew_func_core_SS is pending but met)
 
 # the block's own margins for the chip's flat timing, on internal paths of the routed layout, with
 # port paths listed beside them, and a bad case that must fail
@@ -708,9 +714,9 @@ function-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(STAGE_BUILD)/signoff-function
 
 # continuous integration builds the newest release's chain through detailed routing: release 1.0's
-# layout, 1.1's ECO on it and 1.2's ECO on that, which release 1.3 keeps, and runs 1.3's checks with
-# the proof of its RTL against that netlist (make ci); the checks that only the earlier releases need
-# stay as make ci-1.0, make ECO=1 eco-ci and make ECO=2 eco2-ci
+# layout, 1.1's ECO on it, 1.2's ECO on that and 1.3's on 1.2's, and runs 1.3's checks with the proof
+# of its netlist (make ci); the checks that only the earlier releases need stay as make ci-1.0,
+# make ECO=1 eco-ci and make ECO=2 eco2-ci
 ifeq ($(ECO),1)
 eco-ci: function check-chains check-route check-targets skew margins layout-checks x-check register-ack \
 	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views equivalence
@@ -770,8 +776,8 @@ signoff-checks: $(RESULTS)/final.gds $(VIEWS)/views.done
 	@cat $(LOGS)/signoff_summary.txt
 	@! grep -q "^FAIL" $(LOGS)/signoff_summary.txt
 
-# release 1.3 is the one signed off; it keeps release 1.2's layout, whose ECO starts from release
-# 1.1's database, which starts from release 1.0's, and all are built first; make signoff-1.2,
+# release 1.3 is the one signed off; its ECO starts from release 1.2's database, which starts from
+# release 1.1's, which starts from release 1.0's, and all are built first; make signoff-1.2,
 # signoff-1.1 and signoff-1.0 sign off the earlier ones
 ifneq ($(ECO),)
 signoff: signoff-checks

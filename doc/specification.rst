@@ -642,9 +642,11 @@ idle macro 0.1 mW.
 The outline is held to at most 72,700 um2 of die area, the 2:1 outline at 62 %
 utilization of the frozen netlist's cells, taps and macros.
 
-Skew is judged on each register's clock arrival taken midway between its early
-and late arrival, as the spread over the group, at SS and at FF on the routed
-layout with extracted wires. The derated spread (latest late arrival less the
+Skew is judged on each sink's clock arrival taken midway between its early and
+late arrival, as the spread over the group, at SS and at FF on the routed layout
+with extracted wires. The sinks of the core domain in func are its registers and
+the clock pins of the 20 SRAMs. The sinks of a shift group are its registers,
+since no SRAM holds scan data. The derated spread (latest late arrival less the
 earliest early arrival) is reported beside it and not judged, because it
 charges the 5 % derate on the shared part of the tree, which the timing checks
 take out again by common-path pessimism removal.

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""usage: check_skew.py REPORT..."""
+"""usage: check_skew.py [--pending PENDING] REPORT...
+
+A group over the limit passes only while PENDING lists it as skew_MODE_GROUP_CORNER, and a listed
+group that is met fails."""
 import re
 import sys
 
 LIMIT_PS = 60.0
-# the core domain in func, each shift group in shift
+# the core domain in func, SRAM clock pins included, and each shift group in shift
 JUDGED = {"func": ("core",), "shift": ("rise", "fall")}
 CORNERS = ("SS", "FF")
 
@@ -20,32 +23,44 @@ def read_report(path):
     inside = False
     for line in text.splitlines():
         fields = line.split()
-        if fields[:4] == ["group", "flops", "skew_ps", "derated_ps"]:
+        if fields[:5] == ["group", "flops", "srams", "skew_ps", "derated_ps"]:
             inside = True
         elif inside and not fields:
             break
         elif inside:
-            if len(fields) != 4:
+            if len(fields) != 5:
                 sys.exit(f"FAIL {path}: unparsed group line '{line}'")
-            groups[fields[0]] = (int(fields[1]), float(fields[2]), float(fields[3]))
+            groups[fields[0]] = (int(fields[1]), int(fields[2]), float(fields[3]), float(fields[4]))
     if not inside:
         sys.exit(f"FAIL {path}: no group table")
     return mode, corner, wires, groups
 
 
+def read_pending(path):
+    with open(path) as pending:
+        return {line.split()[0] for line in pending if line.split() and line.split()[0].startswith("skew_")}
+
+
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    pending = set()
+    if arguments[:1] == ["--pending"]:
+        if len(arguments) < 2:
+            sys.exit(__doc__)
+        pending = read_pending(arguments[1])
+        arguments = arguments[2:]
+    if not arguments:
         sys.exit(__doc__)
     seen = {}
-    for path in sys.argv[1:]:
+    for path in arguments:
         mode, corner, wires, groups = read_report(path)
         if wires != "extracted wires":
             sys.exit(f"FAIL {path}: skew is judged on extracted wires, this report has {wires}")
         seen[(mode, corner)] = groups
 
     failed = False
-    worst = 0.0
-    print(f"{'mode':6} {'corner':6} {'group':6} {'flops':>7} {'skew_ps':>8} {'derated_ps':>11}")
+    worst = {}
+    print(f"{'mode':6} {'corner':6} {'group':6} {'flops':>7} {'srams':>6} {'skew_ps':>8} {'derated_ps':>11}")
     for mode, names in JUDGED.items():
         for corner in CORNERS:
             if (mode, corner) not in seen:
@@ -57,18 +72,33 @@ def main():
                     print(f"FAIL no {name} group in {mode} at {corner}")
                     failed = True
                     continue
-                flops, skew, derated = seen[(mode, corner)][name]
-                worst = max(worst, skew)
-                print(f"{mode:6} {corner:6} {name:6} {flops:7d} {skew:8.1f} {derated:11.1f}")
+                flops, srams, skew, derated = seen[(mode, corner)][name]
+                worst[mode] = max(worst.get(mode, 0.0), skew)
+                print(f"{mode:6} {corner:6} {name:6} {flops:7d} {srams:6d} {skew:8.1f} {derated:11.1f}")
+                key = f"skew_{mode}_{name}_{corner}"
                 if flops == 0:
                     print(f"FAIL {name} in {mode} at {corner} has no flops")
                     failed = True
-                if skew > LIMIT_PS:
+                if mode == "func" and srams == 0:
+                    print(f"FAIL {name} in {mode} at {corner} has no SRAM clock pins")
+                    failed = True
+                if skew > LIMIT_PS and key not in pending:
                     print(f"FAIL {name} in {mode} at {corner}: skew {skew:.1f} ps over {LIMIT_PS:g} ps")
                     failed = True
+                elif skew > LIMIT_PS:
+                    print(f"pending {key}: skew {skew:.1f} ps over {LIMIT_PS:g} ps, not met")
+                elif key in pending:
+                    print(f"FAIL {key} is pending but met: remove the row")
+                    failed = True
+    for key in sorted(pending):
+        if not re.fullmatch(r"skew_(func_core|shift_rise|shift_fall)_(SS|FF)", key):
+            print(f"FAIL {key} in the pending list names no judged group")
+            failed = True
     if failed:
         sys.exit(1)
-    print(f"check_skew: worst skew {worst:.1f} ps, limit {LIMIT_PS:g} ps")
+    print(f"check_skew: worst skew {worst.get('func', 0.0):.1f} ps in func (SRAM clock pins included), "
+          f"{worst.get('shift', 0.0):.1f} ps in shift, limit {LIMIT_PS:g} ps"
+          + (f", {len(pending)} pending" if pending else ""))
 
 
 if __name__ == "__main__":

@@ -82,29 +82,51 @@ foreach inst [$block getInsts] {
   lassign $times early late
   set middle [expr {($early + $late) / 2.0}]
   dict lappend by_root $root $middle
-  dict lappend by_group [dict get $groups $root] [list $middle $early $late]
+  dict lappend by_group [dict get $groups $root] [list $middle $early $late flop]
+}
+
+# in function mode the SRAM clock pins are sinks of the core domain as well
+set srams {}
+if {$::env(MODE) eq "func"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set root [net_root [[$inst findITerm clk] getNet]]
+    if {$root eq ""} { error "no clock root found for [$inst getName]/clk" }
+    set times [latency [get_pins [$inst getName]/clk] $root]
+    if {$times eq ""} { error "no clock arrival at [$inst getName]/clk" }
+    lassign $times early late
+    set middle [expr {($early + $late) / 2.0}]
+    lappend srams $middle
+    dict lappend by_group [dict get $groups $root] [list $middle $early $late sram]
+  }
 }
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 set handle [open $::env(REPORT) w]
 puts $handle "mode $::env(MODE), corner $::env(CORNER), [expr {$::env(SPEF) eq "" ? "estimated wires" : "extracted wires"}]"
 puts $handle ""
-puts $handle [format "%-8s %7s %10s %10s %10s" root flops min_ps mean_ps max_ps]
+puts $handle [format "%-8s %7s %10s %10s %10s" root sinks min_ps mean_ps max_ps]
 foreach root {rise fall control} {
   if {![dict exists $by_root $root]} continue
   set values [dict get $by_root $root]
   puts $handle [format "%-8s %7d %10.1f %10.1f %10.1f" $root [llength $values] \
     [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
 }
+if {[llength $srams]} {
+  puts $handle [format "%-8s %7d %10.1f %10.1f %10.1f" sram [llength $srams] \
+    [tcl::mathfunc::min {*}$srams] [mean $srams] [tcl::mathfunc::max {*}$srams]]
+}
 puts $handle ""
-puts $handle [format "%-8s %7s %10s %14s" group flops skew_ps derated_ps]
+puts $handle [format "%-8s %7s %7s %10s %14s" group flops srams skew_ps derated_ps]
 dict for {group entries} $by_group {
   set middles [lmap entry $entries { lindex $entry 0 }]
   set earlies [lmap entry $entries { lindex $entry 1 }]
   set lates [lmap entry $entries { lindex $entry 2 }]
+  set sram_count [llength [lsearch -all -index 3 $entries sram]]
   set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
   set derated [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$earlies]}]
-  puts $handle [format "%-8s %7d %10.1f %14.1f" $group [llength $entries] $skew $derated]
+  puts $handle [format "%-8s %7d %7d %10.1f %14.1f" $group [expr {[llength $entries] - $sram_count}] $sram_count \
+    $skew $derated]
 }
 
 # SRAM clocks against the registers that feed them, in function mode
