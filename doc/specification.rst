@@ -397,6 +397,26 @@ The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``
 (both high). In shift every clock gate of a register is open through its test
 enable on ``scan_en``, and every SRAM is disabled with its clock stopped.
 
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock passes through its own clock gate. The tree builder brings
+every SRAM branch at least 50 ps ahead of the registers at SS, so that the
+SRAMs' 55 ps hold needs few buffers, and on the routed layout of releases 1.0
+to 1.2 the branches lead by 54 to 100 ps. With the SRAM clock pins counted as
+sinks of the core domain, that spread the domain over 111 ps at SS.
+
+Release 1.3 therefore puts delay buffers between each SRAM's clock gate and its
+macro, by an ECO on release 1.2's routed database, so that every SRAM clock pin
+arrives within 60 ps of every register of the core domain. Each branch is
+brought to 8 ps inside that window at SS, 52 ps before the latest register. A
+branch that needs at most 24 ps takes one BUFx12f, which adds about 22 ps at SS,
+and one that needs more takes a chain of BUFx4f, of which the first adds about
+50 ps and each further one 23 ps. Both are RVT cells, whose delay falls the most
+from SS to FF, so the hold of the SRAM inputs at FF loses the least. The buffers
+stand in free sites beside the clock gate, and only the branch nets are routed
+again.
+
 Resets
 ------
 

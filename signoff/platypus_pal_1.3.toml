@@ -8,22 +8,29 @@ workload = "func"
 build = "build"
 
 # release 1.3's RTL, release 1.1's with the four-lane patch, which is the same logic at two lanes, so
-# 1.1's synthesized netlist and 1.2's layout stand
+# 1.1's synthesized netlist stands; the layout is 1.3's ECO on 1.2's
 [files]
 synth = "$build/eco/synth/synth.v"
 def = "$build/eco3/results/final.def"
 gds = "$build/eco3/results/final.gds"
 
+# the ECO adds delay buffers on the SRAM clock branches in free sites, so netlist, logic and
+# base_layers change; the clock tree keeps every other cell, place and sink, and the new buffers and
+# the SRAMs whose clock pins they drive are excepted by name; it routes on M2 to M7, so V7 and the
+# supply layers M8 and M9 stay as they were
 [frozen]
 start = "$build/eco2/results/final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2's routed layout, which release 1.3 keeps cell for cell and wire for wire"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["sram_clock_delay_*", "*.u_macro"]
+reason = "release 1.2's routed layout; the delay buffers that the plan puts on the SRAM clock branches (doc/specification.rst, SRAM clock branches) are the only new cells of the clock tree, so the 20 SRAM clock pins move from their clock gates to the last buffer of their branch, and no cell of 1.2 moves"
 
-# nothing of the layout changes
+# from the ECO's counts: 34 delay buffers on the 20 branches, no cell of 1.2 removed or moved (fill is
+# taken out and put back), the 54 nets whose pins change, with a quarter more for neighbours that
+# the router moves
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 34
 
 [[goal]]
 figure = "cells_removed"
@@ -35,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 68
 
 [[mode]]
 name = "func"
@@ -144,12 +151,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched after the first placement"
 
-# hand-off views, committed for the chip and built again by make ECO=3 views; release 1.3 keeps
-# release 1.2's layout, so 1.0's LEF and 1.2's Liberty serve
+# hand-off views, committed for the chip and built again by make ECO=3 views; outline and pins are
+# frozen, so release 1.0's LEF serves, while the Liberty follows the later SRAM clock pins
 [[rebuilt]]
 committed = "views/platypus_pal.lef"
 built = "$build/eco3/views/lef/platypus_pal.lef"
 
 [[rebuilt]]
-committed = "eco/release_1.2/views/platypus_pal_*.lib"
+committed = "eco/release_1.3/views/platypus_pal_*.lib"
 built = "$build/eco3/views/lib/platypus_pal_*.lib"
