@@ -6,7 +6,7 @@ Platypus-PAL is one flat ASAP7 block, ``platypus_pal``, of 379.62 x 189.81 um
 instance in each of its eight encode pipes. This manual gives what the chip
 needs to place, route, time, test and supply an instance. Figures come from
 release 1.0's release run named in the README, on the layout that ``make gds``
-builds, unless a section names release 1.1 or 1.2.
+builds, unless a section names release 1.1, 1.2 or 1.3.
 
 Views
 -----
@@ -25,7 +25,10 @@ differs. ``make ECO=2 views`` writes the views of release 1.2 into
 ``build/eco2/views/``: the LEF is again 1.0's, and the Liberty files, which
 follow the input port buffers moved to their pins, are committed in
 ``eco/release_1.2/views/``. Release 1.2 also has spare cells; their map and use
-are in "Spare cells" below.
+are in "Spare cells" below. ``make ECO=3 views`` writes the views of release 1.3
+into ``build/eco3/views/``: the LEF is again 1.0's, and the Liberty files,
+whose ``core_clk`` insertion arcs follow the later SRAM clock pins, are
+committed in ``eco/release_1.3/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +431,13 @@ The Liberty models give each clock pin's insertion delay as clock-tree-path
 arcs, early and late with the derate.
 
 The SRAM clocks are scheduled early against the registers that drive them, so
-that the SRAMs' 55 ps hold needs few buffers. On the routed layout each SRAM's
-clock pin leads the mean arrival at its input registers by 54 to 100 ps at SS
-and 29 to 51 ps at FF in func. The SRAM clocks are gated off when a macro is
-not accessed, and always in shift.
+that the SRAMs' 55 ps hold needs few buffers. On the routed layout of release
+1.3 each SRAM's clock pin leads the mean arrival at its input registers by 9 to
+43 ps at SS and 11 to 22 ps at FF in func, and every sink of the core domain,
+SRAM clock pins included, arrives within 52.8 ps at SS and 35.0 ps at FF
+(``make ECO=3 skew``). Releases 1.0 to 1.2 lead by 54 to 100 ps at SS, which
+spreads the core domain over 110.9 ps. The SRAM clocks are gated off when a
+macro is not accessed, and always in shift.
 
 In shift, the rise group (chains 0 to 7, the rise root and the control root)
 shifts on the rising edge of ``scan_clk``, and the fall group (chains 8 to 15)

@@ -327,8 +327,10 @@ The register port runs on ``ctrl_clk`` with a four-phase handshake:
 
 At the rated clocks ``reg_ack`` is high at the fifth rising edge of
 ``ctrl_clk`` after the edge from which the master drives ``reg_req`` high,
-whatever the phase between the two clocks. While the core is in reset the
-access waits, and ``reg_ack`` comes later. One access is in flight at a time,
+whatever the phase between the two clocks, so the master sees it 5 control
+cycles after it raises ``reg_req``. A synchronizer that misses its first edge
+costs one core cycle there, which the control cycle absorbs. While the core is
+in reset the access waits, and ``reg_ack`` comes later. One access is in flight at a time,
 so a read never meets a write on the port.
 
 ``reg_req`` is ignored while the control side is in reset. A request that is

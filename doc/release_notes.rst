@@ -1,6 +1,42 @@
 Platypus-PAL release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of release 1.2 (``eco/release_1.3/``, ``make
+ECO=3``, ``signoff/platypus_pal_1.3.toml``, ``runs/lane_interval.rst``,
+``runs/sram_clocks.rst``).
+
+What changed for the chip:
+
+- Four lanes: with ``LANES = 4`` every unit interval is now 272 core cycles
+  whatever the content, a CTU 1,088 (every second interval was 296, and up to
+  357 with escapes in a unit's last rows). The packer releases a unit's memories
+  early, paces the headers at 272 cycles and has deeper queues, at four lanes
+  only. The block as delivered has two lanes, where the logic is that of 1.1
+  and the interval stays 520 cycles.
+- Skew: the core domain's skew now counts the 20 SRAM clock pins among its
+  sinks. Releases 1.0 to 1.2 spread over 110.9 ps at SS by that measure. 1.3
+  adds 34 delay buffers on the SRAM clock branches by an ECO on 1.2's routed
+  database, which brings it to 52.8 ps at SS and 35.0 ps at FF. The SRAM clock
+  pins now lead their input registers by 9 to 43 ps at SS. The buffers are new
+  cells in free sites, so the base layers change once more, though no cell of
+  1.2 moves. The worst hold at FF is now +9.4 ps, at an SRAM data input (+11.8
+  ps on 1.2, at a ``scan_in`` port path).
+- Liberty (``eco/release_1.3/views/``): the ``core_clk`` insertion arcs follow
+  the later SRAM clock pins (the early one at SS from 238.0 to 290.8 ps) and the
+  area grows by 4.5 um2. Compared with 1.2's SS model within 0.5 ps, no other
+  arc differs.
+- Documents: the interface gives reset behaviour in clock edges, the register
+  access time, and the rules of register bits, commits and held outputs that
+  were missing.
+
+What did not change: the function at two lanes (1.1's RTL, proved equal to the
+routed netlist), the outline, the pins and their order, the LEF, the power
+grid, every cell of 1.2 and its place, the clock tree apart from the SRAM
+branches, the spares, the chains and their description.
+
 Release 1.2
 -----------
 

@@ -336,9 +336,9 @@ At two lanes the lanes bound the interval at 520 cycles, and a unit's memories
 are released once the packer has taken its last word.
 
 At four lanes the lanes are free again 266 cycles after a start, but units k
-and k + 2 share their memories, and a unit holds them for 562 cycles from its
-start to its last read, so the memories and not the lanes set the pace. The
-packer therefore releases a unit's memories early, once no more than 24 of its
+and k + 2 share their memories, and 562 cycles pass from a unit's start to its
+last read, more than two intervals. The packer therefore releases a unit's
+memories early, once no more than 24 of its
 words are still to be taken and the queues have room for every beat that those
 words can push. From then on it takes a word every cycle whatever the outputs
 do, so the last read comes at most 25 cycles after the release. The lanes of
@@ -402,14 +402,14 @@ SRAM clock branches
 
 Each SRAM's clock passes through its own clock gate. The tree builder brings
 every SRAM branch at least 50 ps ahead of the registers at SS, so that the
-SRAMs' 55 ps hold needs few buffers, and on the routed layout of releases 1.0
-to 1.2 the branches lead by 54 to 100 ps. With the SRAM clock pins counted as
-sinks of the core domain, that spread the domain over 111 ps at SS.
+SRAMs' 55 ps hold needs few buffers. The branches then lead by 54 to 100 ps,
+more than the 60 ps skew target allows, since the SRAM clock pins are sinks of
+the core domain.
 
-Release 1.3 therefore puts delay buffers between each SRAM's clock gate and its
-macro, by an ECO on release 1.2's routed database, so that every SRAM clock pin
-arrives within 60 ps of every register of the core domain. Each branch is
-brought to 8 ps inside that window at SS, 52 ps before the latest register. A
+Delay buffers between each SRAM's clock gate and its macro therefore bring every
+SRAM clock pin within 60 ps of every register of the core domain. They are
+added by release 1.3's ECO on release 1.2's routed database, which aims each
+branch at 8 ps inside that window at SS, 52 ps before the latest register. A
 branch that needs at most 24 ps takes one BUFx12f, which adds about 22 ps at SS,
 and one that needs more takes a chain of BUFx4f, of which the first adds about
 50 ps and each further one 23 ps. Both are RVT cells, whose delay falls the most

@@ -314,3 +314,33 @@ Runs
      - 0
      - 125,485
      - 46,754
+   * - release 1.3 SRAM clock ECO, trials on 1.2's database (``sram_clocks.rst``)
+     - before e3b5633
+     - ECO stage to route, three settings of the stage's model
+     - +15.5 (func SS, flow timing)
+     - 0
+     - -19.8 to +10.7 (func FF, flow timing)
+     - 0
+     - 0
+     - 125,519 to 125,576
+     - 46,758 to 46,765
+   * - release 1.3 SRAM clock ECO on 1.2's database (``sram_clocks.rst``)
+     - e3b5633
+     - ECO stage to GDS; 0 router markers, 0 unrouted nets
+     - +15.5 (func SS, flow timing)
+     - 0
+     - +10.7 (func FF, flow timing, port path)
+     - 0
+     - 0
+     - 125,519
+     - 46,759
+   * - release 1.3 whole runs with ``--record`` and project checks (``release_1.3.rst``)
+     - e3b5633
+     - SIGNOFF PASS both workloads, 30 passed, recorded; 21 of 21 project checks pass
+     - +17.0 (func SS)
+     - 0
+     - +9.4 (func FF, SRAM input)
+     - 0
+     - 0
+     - 125,519
+     - 46,759

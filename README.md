@@ -11,9 +11,62 @@ macros and full scan in 16 chains.
 
 ![Routed layout, signal layers M2 to M4 and macros](doc/layout.png)
 
-The picture is made by `make ECO=2 picture` from the routed design of release
-1.2 (the ECO of commit 5c214bc). It looks like those of releases 1.0 and 1.1:
-the moved buffers and the spares are single cells.
+The picture is made by `make ECO=3 picture` from the routed design of release
+1.3 (commit e3b5633, final DEF MD5 e5799201). It looks like those of releases
+1.0 to 1.2: the delay buffers, moved buffers and spares are single cells.
+
+## Release 1.3
+
+Release 1.3 mends two faults of release 1.2. At four lanes every second unit
+interval took 296 core cycles, and up to 357 with escapes in a unit's last
+rows: a patch to the packer, active at four lanes only, releases a unit's
+memories early, paces the headers and deepens the queues, and a bench of the
+project's own runs the block at full rate at both lane counts
+(`runs/lane_interval.rst`). Counted with the 20 SRAM clock pins as sinks, as
+the skew check and the specification now define it, the core domain spread
+over 110.9 ps at SS: an ECO on 1.2's routed database puts 34 delay buffers on
+the SRAM clock branches and brings it to 52.8 ps (`runs/sram_clocks.rst`). The
+patch and the ECO are in `eco/release_1.3/`, and `make ECO=3` builds them on
+the database that `make ECO=2 gds` builds. At two lanes, as delivered, the
+patched RTL is the same logic as 1.1's: the proof passes against 1.2's routed
+netlist as well as 1.3's. What changed for the chip is in
+`doc/release_notes.rst`.
+
+Release 1.3 is commit e3b5633 (final DEF MD5 e5799201). Both workloads of
+`signoff/platypus_pal_1.3.toml` passed the whole sign-off run with `--record`
+(SIGNOFF PASS, 30 checks passed, 4 not applicable), and all 21 project
+checks passed, in one `make ECO=3 signoff` in the working build folder
+(`runs/release_1.3.rst`, 12:50 to 15:58 UTC on 2026-12-25). The release
+bars (`--release`) were not run for 1.3. The table gives the targets against
+that run: "sign-off run" names its whole runs and "1.3 checks" its project
+checks with `ECO=3`. SRAM figures are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off verdict, function and shift workloads | SIGNOFF PASS | SIGNOFF PASS in both, 30 checks pass, 4 not applicable (antenna, levels, faults; record, since the figures were written) | sign-off run |
+| Frozen database | ports, pins, pin order, outline, placement, clock tree (new buffers and the SRAM pins they drive excepted) and V7 to M9 unchanged | 11 of 11 frozen items pass; 34 cells added, 0 removed, 0 moved, 66 nets rerouted, within the goals from the ECO's counts (34 / 0 / 0 / 68) | sign-off `frozen` and `goals` |
+| Project checks of `make signoff` | all pass | 21 of 21 pass: 1.2's 20 and `lane-interval` (`build/eco3/logs/signoff_summary.txt`) | 1.3 checks |
+| Unit interval at four lanes, between header beats at full rate | <= 280 cycles, a CTU <= 1120 | 272 cycles in every run, 1,088 a CTU, over nine kinds of content; release 1.2's RTL fails at 296 | `make ECO=3 lane-interval`, 1.3 checks |
+| Unit interval x lanes at two lanes | <= 1120 cycles | 520 x 2 = 1040 | sign-off `goals` |
+| Skew, core domain in func with the SRAM clock pins / each shift group | <= 60 ps | 52.8 / 21.5 (rise) and 19.5 (fall) ps at SS; 35.0 / 23.6 and 16.7 at FF | `make ECO=3 skew`, 1.3 checks |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +17.0 ps func SS (port path `index_ready`), +62.3 shift SS; +186.9 / +222.3 at FF | sign-off `slack` |
+| Hold at SS and FF, both modes | slack >= 0 | +30.9 ps at SS, +9.4 func FF (SRAM data input of `u_original_s1_b0`, estimate), +13.5 shift FF | as above |
+| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.3 ps; hold +13.7 func FF and shift FF, +32.2 at SS (flow timing, extracted) | `make ECO=3 margins`, 1.3 checks |
+| SLVT share | <= 32 % of cells | 10.3 % | `make ECO=3 check-targets`, 1.3 checks |
+| Hold buffers | < 7 % of cell area | 4.46 % | `make ECO=3 check-targets`, 1.3 checks |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops, as in 1.2; every chain shifted on the routed netlist | `make ECO=3 check-chains`, `scan-shift`, 1.3 checks |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.2 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.3 mW (estimates) | sign-off `power` and `ir` |
+| Die area, cells | at most 72,700 um2 | 72,056 um2; 125,519 placed cells | sign-off `goals` |
+| Equivalence | the final netlist equals the patched RTL | equivalent (`make ECO=3 equivalence`), and 1.2's routed netlist too; sign-off `equiv` and `rtl` pass | 1.3 checks, a run of `make ECO=3 equivalence` on 1.2's netlist, sign-off run |
+| Testbench, coverage, mutants on the patched RTL | pass, 90 %, 85 % and 70 % | 17 bench and 24 gate-simulation items pass; 100 % of lines and branches; 29 of 30 and 20 of 20 mutants caught | sign-off run |
+| Hand-off models with a BUFx4 at each input / with 60 ps edges | within 2 ps of flat timing | with a BUFx4, the south edge within 2 ps (largest -1.65 ps) and the 76 ports in `signoff/pending` as on 1.2 (register port and resets up to -8.2 / +3.8 ps, `scan_in` -7.4 / +3.8 ps, `scan_out` in shift -16.2 / +13.7 ps); with 60 ps edges every port within 1.18 ps | `make ECO=3 check-views`, 1.3 checks |
+
+Open for 1.3: the 76 ports in `signoff/pending`, as for 1.2; no metal-only fix
+has been tried on the spares (design review S4, S5); the four-lane RTL is not
+synthesized or laid out, and the main testbench, which measures the interval
+at each unit's last beat, would report up to 358 cycles at four lanes
+(`runs/lane_interval.rst`). The earlier releases fail the skew check as it
+now stands.
 
 ## Release 1.2
 
@@ -160,7 +213,8 @@ sign-off figures. The RTL of 1.0 is frozen at commit 3fc4aaa and locked.
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, release notes, design review |
 | `views/` | the abstract LEF and the Liberty models at SS and FF of release 1.0, as `make views` writes them |
-| `eco/` | release 1.1: the RTL patch, the ECO's layout script and make rules, its design description and its Liberty models; `eco/release_1.2/`: release 1.2's planner, ECO script, make rules, spare map and Liberty models |
+| `eco/` | release 1.1: the RTL patch, the ECO's layout script and make rules, its design description and its Liberty models; `eco/release_1.2/`: release 1.2's planner, ECO script, make rules, spare map and Liberty models; `eco/release_1.3/`: release 1.3's RTL patch, design description, SRAM clock ECO script, make rules and Liberty models |
+| `tests/` | the project's own benches (four-lane interval, reset cases, reset order, register acknowledges, X after reset), their harness and cell models, and the bad cases that the checks must reject |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
 
@@ -168,17 +222,19 @@ sign-off figures. The RTL of 1.0 is frozen at commit 3fc4aaa and locked.
 
 The test command is `make ci`, which `.ci/run` calls. It builds the newest
 release's chain through detailed routing: release 1.0's flow at full size with
-its placed-design floorplan check and early sign-off, then 1.1's ECO on it and
-1.2's ECO on that. Then `make ECO=2 eco2-ci` runs release 1.2's checks: the
-sign-off command's lock, design, bench, mutant and coverage checks on the
-patched RTL, chains, routed slack, targets, skew, margins, grid and macros, the
-four-state reset, register-acknowledge, reset-order and reset-case benches on
-the RTL and the routed netlist, scan shift, the hand-off views with their pin
-and model checks (the BUFx4 case judged), the spares, and the equivalence of
-the final netlist to the patched RTL. The checks that only the earlier releases
-need left CI with 1.2 and stay as make targets: `make ci-1.0` (1.0's census of
-inverters, chain, route, target, skew, margin, view and equivalence checks) and
-`make ECO=1 eco-ci` (1.1's). A dry run of `.ci/run` in a fresh clone of
+its placed-design floorplan check and early sign-off, then 1.1's ECO on it,
+1.2's ECO on that and 1.3's on 1.2's. Then `make ECO=3 eco3-ci` runs release
+1.3's checks: the sign-off command's lock, design, bench, mutant and coverage
+checks on the patched RTL, the four-lane interval bench, chains, routed slack,
+targets, skew, margins, grid and macros, the four-state reset,
+register-acknowledge, reset-order and reset-case benches on the RTL and the
+routed netlist, scan shift, the hand-off views with their pin and model checks
+(the BUFx4 case judged), the spares, and the equivalence of the final netlist
+to the patched RTL. The checks that only the earlier releases need stay as make
+targets: `make ci-1.0` (1.0's census of inverters, chain, route, target, skew,
+margin, view and equivalence checks), `make ECO=1 eco-ci` (1.1's) and `make
+ECO=2 eco2-ci` (1.2's). The skew check of all four releases counts the SRAM
+clock pins, so 1.0 to 1.2 now fail it at 110.9 ps; only 1.3 meets it. A dry run of `.ci/run` in a fresh clone of
 668c034 with an empty cache passed in 3,888 s (65 minutes, 2026-12-25 03:25 to
 04:30 UTC), beside a partial sign-off run of 1.1 for its first 35 minutes; it
 rebuilt the final DEFs of 1.0, 1.1 and 1.2 byte for byte. An earlier dry run of
@@ -187,23 +243,26 @@ the 180-minute limit and over the 30 minutes aimed at; a run with a warm cache
 rebuilds no stage whose inputs are unchanged.
 
 `make gds` rebuilds release 1.0's layout stages from the committed files,
-`make ECO=1 gds` its ECO on top and `make ECO=2 gds` release 1.2's ECO on
-that; `ECO=1` puts every result under `build/eco/` and switches the RTL, the
-checks and the sign-off configuration to release 1.1's, and `ECO=2` puts them
-under `build/eco2/` with 1.1's RTL and netlist and 1.2's configuration.
-`make views` (or `make ECO=1 views`, `make ECO=2 views`) writes the hand-off
-views (see `doc/integration.rst`). `make signoff` signs off release 1.2: it
-builds the three layouts and the views, runs the whole sign-off for both workloads,
-then every project check that stands for a target or a requirement
+`make ECO=1 gds` its ECO on top, `make ECO=2 gds` release 1.2's ECO on that and
+`make ECO=3 gds` release 1.3's on 1.2's; `ECO=1` puts every result under
+`build/eco/` and switches the RTL, the checks and the sign-off configuration to
+release 1.1's, `ECO=2` puts them under `build/eco2/` with 1.1's RTL and
+netlist and 1.2's configuration, and `ECO=3` under `build/eco3/` with 1.3's
+patched RTL, 1.1's netlist and 1.3's configuration. `make views` (or `make
+ECO=1 views` to `make ECO=3 views`) writes the hand-off views (see
+`doc/integration.rst`). `make signoff` signs off release 1.3: it builds the
+four layouts and the views, runs the whole sign-off for both workloads, then
+every project check that stands for a target or a requirement
 (`check-floorplan`, `check-chains`, `check-route`, `check-targets`, `skew`,
 `margins`, `scan-shift`, `x-check`, `register-ack`, `macro-power`,
 `equivalence`, `equivalence-case`, `equivalence-gate-case`, `check-pins`,
 `check-views`, `register-reset-order`, `register-reset-order-netlist`,
-`reset-cases`, `x-check-netlist`, `check-spares`), and ends with one line for
-each in `build/eco2/logs/signoff_summary.txt`, failing if any fails. `make
-release` is `make signoff` with the release bars on both whole runs, and `make
-signoff-1.1` and `make signoff-1.0` sign off releases 1.1 and 1.0 the same
-way. Results go to `build/` (or `BUILD=...`),
+`reset-cases`, `x-check-netlist`, `check-spares`, `lane-interval`), and ends
+with one line for each in `build/eco3/logs/signoff_summary.txt`, failing if
+any fails. `make release` is `make signoff` with the release bars on both
+whole runs, and `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0`
+sign off releases 1.2, 1.1 and 1.0 the same way (their skew check now fails,
+as above). Results go to `build/` (or `BUILD=...`),
 and a stage reruns only when the content of its inputs changes. CI leaves out,
 for their run time, the whole sign-off runs and the check that reads them
 (`macro-power`), and the damaged netlists that the equivalence checker must
