@@ -125,6 +125,16 @@ place of 1.3's (``EQUIVALENCE_NETLIST=build/eco2/results/final.v``) proved it
 equal to 1.3's patched RTL, so the four-lane patch alone leaves 1.2's layout
 valid.
 
+Continuous integration
+----------------------
+
+A dry run of ``.ci/run`` in a fresh clone of e3b5633, with its build folder
+linked to an empty cache, passed (exit 0) in 4,046 s, from 15:21 to 16:28 UTC,
+beside the project checks above for its first 37 minutes. It rebuilt the final
+DEFs of releases 1.0 to 1.3 byte for byte (67c649e2, c0b8a7a8, d6c868e0,
+e5799201), and its skew, lane-interval, view and spare checks gave the figures
+above.
+
 Not run
 -------
 

@@ -235,11 +235,10 @@ targets: `make ci-1.0` (1.0's census of inverters, chain, route, target, skew,
 margin, view and equivalence checks), `make ECO=1 eco-ci` (1.1's) and `make
 ECO=2 eco2-ci` (1.2's). The skew check of all four releases counts the SRAM
 clock pins, so 1.0 to 1.2 now fail it at 110.9 ps; only 1.3 meets it. A dry run of `.ci/run` in a fresh clone of
-668c034 with an empty cache passed in 3,888 s (65 minutes, 2026-12-25 03:25 to
-04:30 UTC), beside a partial sign-off run of 1.1 for its first 35 minutes; it
-rebuilt the final DEFs of 1.0, 1.1 and 1.2 byte for byte. An earlier dry run of
-47ad561 took 5,705 s beside the two whole sign-off runs of 1.2. That is within
-the 180-minute limit and over the 30 minutes aimed at; a run with a warm cache
+e3b5633 with an empty cache passed in 4,046 s (67 minutes, 2026-12-25 15:21 to
+16:28 UTC), beside 1.3's project checks for its first 37 minutes; it rebuilt
+the final DEFs of 1.0, 1.1, 1.2 and 1.3 byte for byte. That is within the
+180-minute limit and over the 30 minutes aimed at; a run with a warm cache
 rebuilds no stage whose inputs are unchanged.
 
 `make gds` rebuilds release 1.0's layout stages from the committed files,
