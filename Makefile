@@ -6,6 +6,8 @@ BUILD ?= build
 # ECO=3 selects release 1.3, the four-lane interval patch of eco/release_1.3/ on 1.1's RTL, which
 # leaves two lanes unchanged, so 1.1's synthesized netlist stands, and the SRAM clock delay ECO of
 # eco/release_1.3/ on release 1.2's routed database
+# ECO=4 selects release 1.4, the hold buffers of eco/release_1.4/ on release 1.3's routed database, with
+# 1.3's RTL and 1.1's synthesized netlist
 ifeq ($(ECO),1)
 STAGE_BUILD := $(BUILD)/eco
 SIGNOFF_CONFIG := signoff/platypus_pal_eco.toml
@@ -15,6 +17,9 @@ SIGNOFF_CONFIG := signoff/platypus_pal_1.2.toml
 else ifeq ($(ECO),3)
 STAGE_BUILD := $(BUILD)/eco3
 SIGNOFF_CONFIG := signoff/platypus_pal_1.3.toml
+else ifeq ($(ECO),4)
+STAGE_BUILD := $(BUILD)/eco4
+SIGNOFF_CONFIG := signoff/platypus_pal_1.4.toml
 else
 STAGE_BUILD := $(BUILD)
 SIGNOFF_CONFIG := signoff/platypus_pal.toml
@@ -36,7 +41,7 @@ endif
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-ifneq ($(filter 2 3,$(ECO)),)
+ifneq ($(filter 2 3 4,$(ECO)),)
 SYNTH_DIR := $(BUILD)/eco/synth
 else
 SYNTH_DIR := $(STAGE_BUILD)/synth
@@ -65,6 +70,12 @@ RTL_FILES := $(addprefix $(STAGE_BUILD)/,$(FROZEN_RTL_FILES))
 RTL_READY := $(STAGE_BUILD)/rtl.done
 PLACE_RESULTS := $(FROZEN_RESULTS)
 PLACE_READY := frozen-layout
+else ifeq ($(ECO),4)
+FROZEN_RTL_FILES := $(RTL_FILES)
+RTL_FILES := $(addprefix $(BUILD)/eco3/,$(FROZEN_RTL_FILES))
+RTL_READY := release-1.3-rtl
+PLACE_RESULTS := $(FROZEN_RESULTS)
+PLACE_READY := frozen-layout
 else
 RTL_READY :=
 PLACE_RESULTS := $(RESULTS)
@@ -75,7 +86,7 @@ endif
 	check-floorplan layout-checks margins power-sources macro-power equivalence-gate-case picture clean FORCE function ci signoff signoff-func signoff-shift check-route check-targets \
 	views check-pins check-views release register-ack register-reset-order signoff-checks signoff-1.0 frozen-layout \
 	x-check-netlist register-reset-order-netlist reset-cases eco-ci function-bench eco2-ci ci-1.0 signoff-1.1 check-spares \
-	lane-interval eco3-ci signoff-1.2
+	lane-interval eco3-ci signoff-1.2 eco4-ci signoff-1.3
 all: gds
 
 # a stage runs again when the hash of its inputs changes, not their dates;
@@ -86,8 +97,9 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# release 1.3 keeps 1.1's synthesized netlist, which its own check proves equal to the patched RTL
-ifeq ($(ECO),3)
+# releases 1.3 and 1.4 keep 1.1's synthesized netlist, which their own check proves equal to the
+# patched RTL
+ifneq ($(filter 3 4,$(ECO)),)
 SYNTH_RTL_FILES := $(addprefix $(BUILD)/eco/,$(FROZEN_RTL_FILES))
 SYNTH_READY := release-1.1-rtl
 else
@@ -136,6 +148,18 @@ endif
 # later stages time both modes at SS and FF
 MODES_ENV = SDC=$(abspath $(SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC))
 STAGE_INPUTS = $(SDC) $(SHIFT_SDC) flow/config.mk flow/corners.tcl flow/parasitics.tcl
+
+# $(call extract,DEF,SPEF,LOG[,FILES]): parasitics of a routed layout with the kit's via resistance, in
+# openroad, whose extractor sign-off uses; the place-and-route sessions' own extraction gives the
+# cuts no resistance, which reads via-rich paths faster than sign-off does; a failed extraction
+# removes FILES too, such as a stage's database that make would otherwise take as done
+KIT_WIRES := extracted wires, kit via resistance
+define extract
+	FLOW_HOME=$(FLOW_HOME) DEF=$(1) OUT=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit -log $(3) \
+		scripts/extract.tcl > /dev/null && grep -q "^extract: " $(3) || { rm -f $(2) $(4); echo "FAIL extraction of $(1), see $(3)"; exit 1; }
+endef
+# the timer that sign-off times with, for reports that stand for sign-off's figures
+sign_off_timer = openroad -no_init -no_splash -threads $(NUM_CORES) -exit -log $(2) $(1) > /dev/null
 
 # $(call clock_report,DEF,SPEF,NAME): latency and skew in each mode and corner
 define clock_report
@@ -198,8 +222,10 @@ else ifeq ($(ECO),1)
 include eco/eco.mk
 else ifeq ($(ECO),2)
 include eco/release_1.2/stage.mk
-else
+else ifeq ($(ECO),3)
 include eco/release_1.3/stage.mk
+else
+include eco/release_1.4/stage.mk
 endif
 
 # the GDS holds the dates of its writing, so what depends on it hashes the GDS's inputs instead
@@ -236,7 +262,7 @@ inverters-routed: $(RESULTS)/eco.odb
 		--detail $(REPORTS)/final_inverters.tsv
 
 # chain rules on the scan netlist, and on a bad case that must fail
-ifneq ($(filter 1 2 3,$(ECO)),)
+ifneq ($(filter 1 2 3 4,$(ECO)),)
 CHAIN_NETLIST := $(RESULTS)/final.v
 else
 CHAIN_NETLIST := $(RESULTS)/scan.v
@@ -352,9 +378,9 @@ X_CHECK := $(CHECKS_DIR)/x_check
 HARNESS := tests/harness/platypus_pal_harness.svh
 SIM_INCLUDES := -I $(dir $(HARNESS))
 X_CHECK_FILES = tests/models/cells.v tests/models/macros.v tests/x_check/x_check_tb.sv
-# release 1.3's packer has ports that the committed case lacks, so its case is the patched packer
-# with the same reset taken out
-ifeq ($(ECO),3)
+# the four-lane packer of releases 1.3 and 1.4 has ports that the committed case lacks, so their case
+# is the patched packer with the same reset taken out
+ifneq ($(filter 3 4,$(ECO)),)
 X_CHECK_CASE := $(X_CHECK)/output_packer_summary_unreset.sv
 X_CHECK_PACKER = $(filter %rtl/output_packer.sv,$(RTL_FILES))
 else
@@ -362,7 +388,7 @@ X_CHECK_CASE := tests/cases/output_packer_summary_unreset.sv
 endif
 x-check: $(RTL_READY)
 	@mkdir -p $(X_CHECK)
-ifeq ($(ECO),3)
+ifneq ($(filter 3 4,$(ECO)),)
 	sed "/summary_valid <= 1'b0;/d" $(X_CHECK_PACKER) > $(X_CHECK_CASE)
 	@! cmp -s $(X_CHECK_PACKER) $(X_CHECK_CASE) || { echo "FAIL x-check: the damaged copy equals the RTL"; exit 1; }
 endif
@@ -411,7 +437,7 @@ register-reset-order: $(RTL_READY)
 	done; \
 	if [ $$status = 0 ]; then echo "register_reset_order: PASS, 3 orders from X and $$((3 * $(RESET_ORDER_SEEDS))) drawn power-up states"; \
 	else echo "register_reset_order: FAIL"; exit 1; fi
-ifneq ($(filter 1 2 3,$(ECO)),)
+ifneq ($(filter 1 2 3 4,$(ECO)),)
 	@if $(call simulate_rtl_set,reset_order_tb,RELEASE_ORDER=0,$(FROZEN_RTL_FILES) $(RESET_ORDER_FILES),$(RESET_ORDER)/frozen.log); then \
 		$(call must_fail,release 1.0's RTL in the core-first order,$(RESET_ORDER)/frozen.log,FAIL register)
 endif
@@ -438,7 +464,7 @@ register-reset-order-netlist:
 	done; \
 	if [ $$status = 0 ]; then echo "register_reset_order: PASS on $(RESULTS)/final.v, 3 orders from X and $$((3 * $(RESET_ORDER_NETLIST_SEEDS))) drawn power-up states"; \
 	else echo "register_reset_order: FAIL on $(RESULTS)/final.v"; exit 1; fi
-ifneq ($(filter 1 2 3,$(ECO)),)
+ifneq ($(filter 1 2 3 4,$(ECO)),)
 	python3 scripts/netlist_copy.py $(FROZEN_RESULTS)/final.v $(RESET_ORDER_NETLIST)/frozen.v
 	@if $(call simulate_netlist_set,reset_order_tb,RELEASE_ORDER=0,$(NETLIST_MODELS) $(RESET_ORDER_NETLIST)/frozen.v tests/reset_order/reset_order_tb.sv,$(RESET_ORDER_NETLIST)/frozen.log); then \
 		$(call must_fail,release 1.0's netlist in the core-first order,$(RESET_ORDER_NETLIST)/frozen.log,FAIL register)
@@ -458,7 +484,7 @@ reset-cases: $(RTL_READY)
 	@grep "^reset_cases: PASS" $(RESET_CASES)/sim.log || { echo "FAIL reset-cases: no result in $(RESET_CASES)/sim.log"; exit 1; }
 	@$(call drawn_states,rtl,$(RESET_CASES)/drawn,reset_cases_tb,1,$(RESET_CASES_SEEDS),,+case=minimum,$(RTL_FILES) $(RESET_CASES_FILES))
 	@echo "reset_cases: PASS, every case and $(RESET_CASES_SEEDS) drawn start states at the minimum lengths"
-ifneq ($(filter 1 2 3,$(ECO)),)
+ifneq ($(filter 1 2 3 4,$(ECO)),)
 	@if $(call simulate_rtl,reset_cases_tb,+case=core_sweep $(FROZEN_RTL_FILES) $(RESET_CASES_FILES),$(RESET_CASES)/frozen.log); then \
 		$(call must_fail,release 1.0's RTL with a core reset in each core cycle of a transfer,$(RESET_CASES)/frozen.log,FAIL core reset in each core cycle)
 endif
@@ -470,7 +496,7 @@ LANE_INTERVAL_FILES = tests/models/cells.v tests/models/macros.v tb/pal_model_pk
 	tests/lane_interval/lane_interval_tb.sv
 LANE_INTERVAL_RUNS := screen single escape_all escape_top escape_bottom unsuitable mix alternate bands
 LANE_INTERVAL_SEEDS := 1 2
-lane-interval: $(RTL_READY) $(if $(filter 3,$(ECO)),release-1.1-rtl)
+lane-interval: $(RTL_READY) $(if $(filter 3 4,$(ECO)),release-1.1-rtl)
 	$(call need_files,$(RTL_FILES) $(LANE_INTERVAL_FILES))
 	@mkdir -p $(LANE_INTERVAL)
 	@status=0; runs=0; for lanes in 4 2; do for run in $(LANE_INTERVAL_RUNS); do for seed in $(LANE_INTERVAL_SEEDS); do \
@@ -483,7 +509,7 @@ lane-interval: $(RTL_READY) $(if $(filter 3,$(ECO)),release-1.1-rtl)
 	longest=$$(cat $(LANE_INTERVAL)/lanes4_*.log | grep -h "^FIGURE unit_interval_max" | cut -d' ' -f3 | sort -n | tail -1); \
 	if [ $$status = 0 ]; then echo "lane_interval: PASS, $$runs runs, longest interval at four lanes $$longest cycles"; \
 	else echo "lane_interval: FAIL"; exit 1; fi
-ifeq ($(ECO),3)
+ifneq ($(filter 3 4,$(ECO)),)
 	@if $(call simulate_rtl_asserted,lane_interval_tb,LANES=4,+test=screen +seed=1 $(SYNTH_RTL_FILES) $(LANE_INTERVAL_FILES),$(LANE_INTERVAL)/release_1.2.log) \
 		&& tail -1 $(LANE_INTERVAL)/release_1.2.log | grep -q "^BENCH PASS"; then \
 		$(call must_fail,release 1.2's RTL at four lanes,$(LANE_INTERVAL)/release_1.2.log,header 296 cycles after)
@@ -517,22 +543,44 @@ skew: $(RESULTS)/eco.odb
 		$(call must_fail,a pending row for the met core skew,$(LOGS)/skew_pending_case.log,FAIL skew_func_core_SS is pending but met)
 
 # the block's own margins for the chip's flat timing, on internal paths of the routed layout, with
-# port paths listed beside them, and a bad case that must fail
+# port paths listed beside them, in sign-off's parasitics and timer: an extraction of the final DEF of
+# its own with the kit's via resistance, then openroad, one mode and corner a session, the four side
+# by side, since each takes one core; then a bad case, a report of wires
+# extracted otherwise and, from release 1.4 on, release 1.3's layout, whose SRAM input keeps 9.4 ps
+# at func FF, each of which must fail
 BLOCK_SETUP_MARGIN := 10
 BLOCK_HOLD_MARGIN := 10
 MARGIN_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(REPORTS)/route_margins_$(mode)_$(corner).rpt))
 MARGIN_CASE := tests/cases/margins_shift_FF_hold_short.rpt
+MARGINS := $(CHECKS_DIR)/margins
+# $(call margin_report,DEF,SPEF,MODE,CORNER,REPORT,LOG)
+margin_report = FLOW_HOME=$(FLOW_HOME) DEF=$(1) SPEF=$(2) MODE=$(3) CORNER=$(4) SDC=$(abspath constraints/$(3).sdc) \
+	WIRES="$(KIT_WIRES)" REPORT=$(5) $(call sign_off_timer,scripts/margin_paths.tcl,$(6))
 margins: $(RESULTS)/eco.odb
 	@rm -f $(MARGIN_REPORTS)
-	@for mode in func shift; do for corner in $(CORNERS); do \
-		FLOW_HOME=$(FLOW_HOME) DEF=$(RESULTS)/final.def SPEF=$(RESULTS)/final.spef MODE=$$mode CORNER=$$corner \
-		SDC=$(abspath constraints/$$mode.sdc) REPORT=$(REPORTS)/route_margins_$${mode}_$$corner.rpt \
-		$(call layout,scripts/margin_paths.tcl,$(LOGS)/route_margins_$${mode}_$$corner.log) || exit 1; \
-		done; done
+	@mkdir -p $(MARGINS)
+	$(call extract,$(RESULTS)/final.def,$(MARGINS)/final.spef,$(MARGINS)/extract.log)
+	@pids=; for mode in func shift; do for corner in $(CORNERS); do \
+		$(call margin_report,$(RESULTS)/final.def,$(MARGINS)/final.spef,$$mode,$$corner,$(REPORTS)/route_margins_$${mode}_$$corner.rpt,$(LOGS)/route_margins_$${mode}_$$corner.log) & \
+		pids="$$pids $$!"; done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+		[ $$status = 0 ] || { echo "FAIL margins: a timing session failed, see $(LOGS)/route_margins_*.log"; exit 1; }
 	python3 scripts/check_margins.py $(BLOCK_SETUP_MARGIN) $(BLOCK_HOLD_MARGIN) $(MARGIN_REPORTS)
 	@if python3 scripts/check_margins.py $(BLOCK_SETUP_MARGIN) $(BLOCK_HOLD_MARGIN) \
 		$(filter-out %shift_FF.rpt,$(MARGIN_REPORTS)) $(MARGIN_CASE) > $(LOGS)/margins_case.log 2>&1; then \
 		$(call must_fail,$(MARGIN_CASE),$(LOGS)/margins_case.log,FAIL hold in shift at FF)
+	@sed '1s/, kit via resistance$$//' $(REPORTS)/route_margins_func_FF.rpt > $(MARGINS)/func_FF_other_wires.rpt
+	@! cmp -s $(REPORTS)/route_margins_func_FF.rpt $(MARGINS)/func_FF_other_wires.rpt \
+		|| { echo "FAIL margins: the case's heading equals the report's"; exit 1; }
+	@if python3 scripts/check_margins.py $(BLOCK_SETUP_MARGIN) $(BLOCK_HOLD_MARGIN) \
+		$(filter-out %func_FF.rpt,$(MARGIN_REPORTS)) $(MARGINS)/func_FF_other_wires.rpt > $(MARGINS)/other_wires.log 2>&1; then \
+		$(call must_fail,a report of wires without the kit's via resistance,$(MARGINS)/other_wires.log,not extracted with the kit's via resistance)
+ifeq ($(ECO),4)
+	$(call extract,$(BUILD)/eco3/results/final.def,$(MARGINS)/release_1.3.spef,$(MARGINS)/release_1.3_extract.log)
+	@$(call margin_report,$(BUILD)/eco3/results/final.def,$(MARGINS)/release_1.3.spef,func,FF,$(MARGINS)/release_1.3_func_FF.rpt,$(MARGINS)/release_1.3_func_FF.log)
+	@if python3 scripts/check_margins.py $(BLOCK_SETUP_MARGIN) $(BLOCK_HOLD_MARGIN) \
+		$(filter-out %func_FF.rpt,$(MARGIN_REPORTS)) $(MARGINS)/release_1.3_func_FF.rpt > $(MARGINS)/release_1.3.log 2>&1; then \
+		$(call must_fail,release 1.3's layout,$(MARGINS)/release_1.3.log,FAIL hold in func at FF)
+endif
 
 early: $(PLACE_READY)
 	signoff run signoff/platypus_pal.toml --early $(PLACE_RESULTS)/place.def --out $(BUILD)/signoff-early
@@ -657,9 +705,9 @@ check-views:
 		$(call layout,scripts/view_harness.tcl,$(CHECK_VIEWS)/$$folder/$$run.log) \
 		|| { echo "FAIL check-views: no report of $$run$$suffix, see $(CHECK_VIEWS)/$$folder/$$run.log"; exit 1; }; \
 	done; done; done; done
-	python3 scripts/check_views.py $(if $(filter 2 3,$(ECO)),judge $(CHECK_VIEWS)/check_views_drivers.txt signoff/pending,report \
+	python3 scripts/check_views.py $(if $(filter 2 3 4,$(ECO)),judge $(CHECK_VIEWS)/check_views_drivers.txt signoff/pending,report \
 		$(CHECK_VIEWS)/check_views_drivers.txt) $(CHECK_VIEWS)/drivers/*.txt
-ifneq ($(filter 2 3,$(ECO)),)
+ifneq ($(filter 2 3 4,$(ECO)),)
 	@grep -v "^view_port_scan_in\[3\] " signoff/pending > $(CHECK_VIEWS)/case/pending_without_scan_in_3
 	@if python3 scripts/check_views.py judge $(CHECK_VIEWS)/case/check_views_drivers.txt $(CHECK_VIEWS)/case/pending_without_scan_in_3 \
 		$(CHECK_VIEWS)/drivers/*.txt > $(CHECK_VIEWS)/case/judge.log 2>&1; then \
@@ -714,9 +762,9 @@ function-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(STAGE_BUILD)/signoff-function
 
 # continuous integration builds the newest release's chain through detailed routing: release 1.0's
-# layout, 1.1's ECO on it, 1.2's ECO on that and 1.3's on 1.2's, and runs 1.3's checks with the proof
-# of its netlist (make ci); the checks that only the earlier releases need stay as make ci-1.0,
-# make ECO=1 eco-ci and make ECO=2 eco2-ci
+# layout, 1.1's ECO on it, 1.2's ECO on that, 1.3's on 1.2's and 1.4's on 1.3's, and runs 1.4's checks
+# with the proof of its netlist (make ci); the checks that only the earlier releases need stay as
+# make ci-1.0, make ECO=1 eco-ci, make ECO=2 eco2-ci and make ECO=3 eco3-ci
 ifeq ($(ECO),1)
 eco-ci: function check-chains check-route check-targets skew margins layout-checks x-check register-ack \
 	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views equivalence
@@ -728,9 +776,13 @@ else ifeq ($(ECO),3)
 eco3-ci: function lane-interval check-chains check-route check-targets skew margins layout-checks x-check register-ack \
 	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views \
 	check-spares equivalence
+else ifeq ($(ECO),4)
+eco4-ci: function lane-interval check-chains check-route check-targets skew margins layout-checks x-check register-ack \
+	register-reset-order reset-cases scan-shift x-check-netlist register-reset-order-netlist views check-pins check-views \
+	check-spares equivalence
 else
 ci: check-floorplan early
-	$(MAKE) --no-print-directory ECO=3 eco3-ci
+	$(MAKE) --no-print-directory ECO=4 eco4-ci
 
 ci-1.0: function-bench inverters check-floorplan early check-chains check-route check-targets skew margins layout-checks x-check \
 	register-ack scan-shift views check-pins check-views equivalence
@@ -752,13 +804,13 @@ SIGNOFF_STEPS := signoff-func=^SIGNOFF signoff-shift=^SIGNOFF check-floorplan=^u
 	macro-power=^macro_power: \
 	equivalence=equals.the.RTL equivalence-case=fails.as.it.should \
 	equivalence-gate-case=fails.as.it.should check-pins=^check_pins: check-views=^check_views:
-ifneq ($(filter 2 3,$(ECO)),)
+ifneq ($(filter 2 3 4,$(ECO)),)
 SIGNOFF_STEPS += check-spares=^check_spares:
 endif
-ifeq ($(ECO),3)
+ifneq ($(filter 3 4,$(ECO)),)
 SIGNOFF_STEPS += lane-interval=^lane_interval:.PASS
 endif
-ifneq ($(filter 1 2 3,$(ECO)),)
+ifneq ($(filter 1 2 3 4,$(ECO)),)
 SIGNOFF_STEPS += register-reset-order=^register_reset_order:.PASS register-reset-order-netlist=^register_reset_order:.PASS \
 	reset-cases=^reset_cases:.PASS x-check-netlist=^x_check:.PASS
 endif
@@ -776,13 +828,16 @@ signoff-checks: $(RESULTS)/final.gds $(VIEWS)/views.done
 	@cat $(LOGS)/signoff_summary.txt
 	@! grep -q "^FAIL" $(LOGS)/signoff_summary.txt
 
-# release 1.3 is the one signed off; its ECO starts from release 1.2's database, which starts from
-# release 1.1's, which starts from release 1.0's, and all are built first; make signoff-1.2,
-# signoff-1.1 and signoff-1.0 sign off the earlier ones
+# release 1.4 is the one signed off; its ECO starts from release 1.3's database, which starts from
+# 1.2's, 1.1's and 1.0's, and all are built first; make signoff-1.3, signoff-1.2, signoff-1.1 and
+# signoff-1.0 sign off the earlier ones
 ifneq ($(ECO),)
 signoff: signoff-checks
 else
 signoff:
+	$(MAKE) --no-print-directory ECO=4 signoff-checks
+
+signoff-1.3:
 	$(MAKE) --no-print-directory ECO=3 signoff-checks
 
 signoff-1.2:

@@ -683,12 +683,18 @@ The chip times its eight instances flat. Common-path removal takes the chip's
 own tree out of a path inside an instance, but the clock slew at the block's
 port, the chip's extraction around the block edge and the flat netlist's delay
 calculation still move such paths. Flat timing of a top on this kit is known to
-read hold inside a block 4 to 6 ps worse than the block timed alone. The flow's
-own timing and sign-off's also differ by 1 to 2 ps on the routed layout. The
+read hold inside a block 4 to 6 ps worse than the block timed alone. The
 block therefore keeps 10 ps of hold on internal paths at SS and FF in both
 modes, and 10 ps of setup at SS, which covers the same shifts on the setup
-side. The ECO stage repairs to 12 ps of hold in the flow's timing so that
-sign-off reads at least 10.
+side.
+
+The margins are judged in sign-off's parasitics and timer: the routed layout
+is extracted with the kit's via resistance by the extractor that the sign-off
+command uses, and timed in openroad, one mode and corner a session. The
+place-and-route sessions' own extraction gives the cuts no resistance, so it
+reads via-rich paths, such as the SRAM clock branches, faster than sign-off
+does, and its figures do not stand for the margins. The last ECO stage
+repairs each internal endpoint to 12 ps of hold in sign-off's parasitics.
 
 Port paths are listed beside the internal ones but not held to the margin.
 Their figures rest on the port budgets above, and at the chip the neighbours'

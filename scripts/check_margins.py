@@ -5,14 +5,18 @@ import sys
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
+WIRES = "extracted wires, kit via resistance"
 
 
 def read_report(path):
     with open(path) as report:
         text = report.read()
-    heading = re.match(r"mode (\w+), corner (\w+), extracted wires\n", text)
+    # the margins are promised in sign-off's parasitics, which give each cut the kit's resistance
+    heading = re.match(r"mode (\w+), corner (\w+), (.*)\n", text)
     if not heading:
-        sys.exit(f"FAIL {path}: no mode and corner line for extracted wires")
+        sys.exit(f"FAIL {path}: no mode and corner line")
+    if heading.group(3) != WIRES:
+        sys.exit(f"FAIL {path}: wires are \"{heading.group(3)}\", not extracted with the kit's via resistance")
     figures = {}
     for line in text.splitlines():
         fields = line.split()
@@ -27,7 +31,7 @@ def read_report(path):
                 sys.exit(f"FAIL {path}: no {check} {kind} line")
         if figures[(check, "all")] is None:
             sys.exit(f"FAIL {path}: no worst {check} slack")
-    return heading.groups(), figures
+    return heading.groups()[:2], figures
 
 
 def worst(figures, check, kind):

@@ -1,4 +1,6 @@
-# with FLOW_HOME, DEF, SPEF, MODE, SDC, CORNER and REPORT in the environment
+# with FLOW_HOME, DEF, SPEF, MODE, SDC, CORNER and REPORT in the environment; WIRES says how SPEF was
+# extracted and heads the report; with ENDS set, every internal hold path under 30 ps is also written
+# there, one a line: slack in ps, startpoint, endpoint
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -22,7 +24,7 @@ read_spef $::env(SPEF)
 
 # the worst path of every endpoint under 30 ps, split by whether a port starts or ends it
 set handle [open $::env(REPORT) w]
-puts $handle "mode $::env(MODE), corner $::env(CORNER), extracted wires"
+puts $handle "mode $::env(MODE), corner $::env(CORNER), $::env(WIRES)"
 foreach side {max min} check {setup hold} {
   set ends [find_timing_paths -path_delay $side -group_path_count 200000 -endpoint_path_count 1 -slack_max 30]
   set rows(internal) {}
@@ -41,6 +43,13 @@ foreach side {max min} check {setup hold} {
     set rows($kind) [lsort -real -index 0 $rows($kind)]
     set worst [expr {[llength $rows($kind)] ? [format %.1f [lindex $rows($kind) 0 0]] : "none"}]
     puts $handle [format "%-6s %-10s %14d %10s" $check $kind [llength $rows($kind)] $worst]
+  }
+  if {$check eq "hold" && [info exists ::env(ENDS)]} {
+    set ends_handle [open $::env(ENDS) w]
+    foreach row $rows(internal) {
+      puts $ends_handle [format "%.2f\t%s\t%s" {*}$row]
+    }
+    close $ends_handle
   }
   foreach kind {internal ports} {
     puts $handle ""
