@@ -150,16 +150,14 @@ MODES_ENV = SDC=$(abspath $(SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC))
 STAGE_INPUTS = $(SDC) $(SHIFT_SDC) flow/config.mk flow/corners.tcl flow/parasitics.tcl
 
 # $(call extract,DEF,SPEF,LOG[,FILES]): parasitics of a routed layout with the kit's via resistance, in
-# openroad, whose extractor sign-off uses; the place-and-route sessions' own extraction gives the
-# cuts no resistance, which reads via-rich paths faster than sign-off does; a failed extraction
-# removes FILES too, such as a stage's database that make would otherwise take as done
+# sign-off's extractor; the layout program's own extraction gives the cuts no resistance, which reads
+# via-rich paths faster than sign-off does; a failed extraction removes FILES too, such as a stage's
+# database that make would otherwise take as done
 KIT_WIRES := extracted wires, kit via resistance
 define extract
-	FLOW_HOME=$(FLOW_HOME) DEF=$(1) OUT=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit -log $(3) \
-		scripts/extract.tcl > /dev/null && grep -q "^extract: " $(3) || { rm -f $(2) $(4); echo "FAIL extraction of $(1), see $(3)"; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) DEF=$(1) OUT=$(2) $(call sign_off_timer,scripts/extract.tcl,$(3)) \
+		&& grep -q "^extract: " $(3) || { rm -f $(2) $(4); echo "FAIL extraction of $(1), see $(3)"; exit 1; }
 endef
-# the timer that sign-off times with, for reports that stand for sign-off's figures
-sign_off_timer = openroad -no_init -no_splash -threads $(NUM_CORES) -exit -log $(2) $(1) > /dev/null
 
 # $(call clock_report,DEF,SPEF,NAME): latency and skew in each mode and corner
 define clock_report

@@ -6,7 +6,7 @@ Platypus-PAL is one flat ASAP7 block, ``platypus_pal``, of 379.62 x 189.81 um
 instance in each of its eight encode pipes. This manual gives what the chip
 needs to place, route, time, test and supply an instance. Figures come from
 release 1.0's release run named in the README, on the layout that ``make gds``
-builds, unless a section names release 1.1, 1.2 or 1.3.
+builds, unless a section names release 1.1, 1.2, 1.3 or 1.4.
 
 Views
 -----
@@ -28,7 +28,10 @@ follow the input port buffers moved to their pins, are committed in
 are in "Spare cells" below. ``make ECO=3 views`` writes the views of release 1.3
 into ``build/eco3/views/``: the LEF is again 1.0's, and the Liberty files,
 whose ``core_clk`` insertion arcs follow the later SRAM clock pins, are
-committed in ``eco/release_1.3/views/``.
+committed in ``eco/release_1.3/views/``. ``make ECO=4 views`` writes the views
+of release 1.4 into ``build/eco4/views/``: the LEF is again 1.0's, and the
+Liberty files, written from the layout in sign-off's parasitics (the kit's via
+resistance), are committed in ``eco/release_1.4/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -432,11 +435,11 @@ arcs, early and late with the derate.
 
 The SRAM clocks are scheduled early against the registers that drive them, so
 that the SRAMs' 55 ps hold needs few buffers. On the routed layout of release
-1.3 each SRAM's clock pin leads the mean arrival at its input registers by 9 to
-43 ps at SS and 11 to 22 ps at FF in func, and every sink of the core domain,
-SRAM clock pins included, arrives within 52.8 ps at SS and 35.0 ps at FF
-(``make ECO=3 skew``). Releases 1.0 to 1.2 lead by 54 to 100 ps at SS, which
-spreads the core domain over 110.9 ps. The SRAM clocks are gated off when a
+1.4, in sign-off's parasitics, each SRAM's clock pin leads the mean arrival at
+its input registers by 8 to 38 ps at SS and 7 to 19 ps at FF in func, and every
+sink of the core domain, SRAM clock pins included, arrives within 50.4 ps at SS
+and 33.1 ps at FF (``make ECO=4 skew``). Releases 1.0 to 1.2 lead by 54 to 100
+ps at SS, which spreads the core domain over 110.9 ps. The SRAM clocks are gated off when a
 macro is not accessed, and always in shift.
 
 In shift, the rise group (chains 0 to 7, the rise root and the control root)
@@ -647,7 +650,10 @@ Limitations
 - The block is larger than planned: 102,277 synthesized cells and 122,744
   routed standard cells against about 83,000 planned, at two lanes.
 - Hold inside the block is kept at 10 ps on internal paths for the chip's flat
-  timing, from the 4 to 6 ps that flat timing on this kit is known to lose.
-  That loss was not measured on a chip netlist.
+  timing, from the 4 to 6 ps that flat timing on this kit is known to lose,
+  judged in sign-off's parasitics (``make ECO=4 margins``: 12.2 ps at func FF,
+  13.5 ps at shift FF on release 1.4). Release 1.3 kept 9.4 ps at an SRAM data
+  input. That loss was not measured on a chip netlist.
 - Capture mode is not timed (see Test).
-- ``signoff/pending`` is empty at the release.
+- ``signoff/pending`` lists the 76 ports whose models miss flat timing with a
+  BUFx4 at each input (see Views); it was empty at release 1.0.

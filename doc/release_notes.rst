@@ -1,6 +1,36 @@
 Platypus-PAL release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 mends one fault of release 1.3 (``eco/release_1.4/``, ``make
+ECO=4``, ``signoff/platypus_pal_1.4.toml``, ``runs/sram_input_hold.rst``).
+Release 1.3 kept +9.4 ps of hold at func FF at an SRAM data input
+(``u_original_s1_b0``, ``wd_in[9]``), under the 10 ps that the block keeps on
+internal paths for the chip; the project's margin check had read the path from
+an extraction that gives the vias no resistance.
+
+What changed for the chip:
+
+- One ``BUFx2_ASAP7_75t_R`` before ``wd_in[9]`` of ``u_original_s1_b0``, by an
+  ECO on 1.3's routed database; two nets are routed again, and no cell of 1.3
+  moves. Every internal path now keeps at least 12.2 ps of hold at FF and
+  30.9 ps at SS in sign-off's parasitics.
+- Liberty (``eco/release_1.4/views/``): the models are written from the layout
+  extracted with the kit's via resistance, as sign-off extracts it. They have
+  the same 1,149 timing arcs as 1.3's, and nearly every table's values change,
+  since every net's parasitics do; ``make ECO=4 check-views`` judges them
+  against flat timing as before. The LEF is unchanged.
+- The skew, margin and view figures of 1.4 are taken in sign-off's parasitics:
+  the core domain spreads over 50.4 ps at SS and 33.1 ps at FF with its SRAM
+  clock pins (the same tree that read 52.8 and 35.0 ps in the flow's own
+  extraction).
+
+What did not change: the function (1.3's RTL), the outline, the pins and their
+order, the LEF, the power grid, the clock tree, every cell of 1.3 and its
+place, the spares, the chains and their description.
+
 Release 1.3
 -----------
 

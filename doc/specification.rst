@@ -664,7 +664,7 @@ utilization of the frozen netlist's cells, taps and macros.
 
 Skew is judged on each sink's clock arrival taken midway between its early and
 late arrival, as the spread over the group, at SS and at FF on the routed layout
-with extracted wires. The sinks of the core domain in func are its registers and
+in the final stage's extraction. The sinks of the core domain in func are its registers and
 the clock pins of the 20 SRAMs. The sinks of a shift group are its registers,
 since no SRAM holds scan data. The derated spread (latest late arrival less the
 earliest early arrival) is reported beside it and not judged, because it
@@ -694,7 +694,9 @@ command uses, and timed in openroad, one mode and corner a session. The
 place-and-route sessions' own extraction gives the cuts no resistance, so it
 reads via-rich paths, such as the SRAM clock branches, faster than sign-off
 does, and its figures do not stand for the margins. The last ECO stage
-repairs each internal endpoint to 12 ps of hold in sign-off's parasitics.
+repairs each internal endpoint to 12 ps of hold in sign-off's parasitics, with
+a BUFx2 before the endpoint, and extracts its layout the same way, so that the
+skew check and the views of that release read sign-off's parasitics too.
 
 Port paths are listed beside the internal ones but not held to the margin.
 Their figures rest on the port budgets above, and at the chip the neighbours'

@@ -344,3 +344,13 @@ Runs
      - 0
      - 125,519
      - 46,759
+   * - release 1.4 hold buffer ECO on 1.3's database (``sram_input_hold.rst``)
+     - 8074216
+     - ECO stage to GDS; 0 router markers, 0 unrouted nets
+     - +16.9 (func SS, sign-off's parasitics, before the ECO)
+     - 0
+     - +12.2 (func FF, ``make ECO=4 margins``)
+     - 0
+     - 0
+     - 125,520
+     - 46,759

@@ -12,6 +12,12 @@ synthesize = TOP=$(2) RTL_FILES="$(abspath $(3))" SDC=$(abspath $(4)) OUT=$(1) T
 # $(call layout,SCRIPT,LOG)
 layout = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(2) $(1) > /dev/null
 
+# extractor and timer of the sign-off command, for figures that stand for sign-off's; it reads the
+# DEF that the layout program writes
+SIGNOFF_TIMER ?= openroad
+# $(call sign_off_timer,SCRIPT,LOG)
+sign_off_timer = $(SIGNOFF_TIMER) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(2) $(1) > /dev/null
+
 # options of the tree builder beyond OpenROAD's: a bound on skew, and no copies of the clock muxes,
 # which would bypass the root delays
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_gate_clones
