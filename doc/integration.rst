@@ -160,7 +160,12 @@ below the edge, so no buffer can stand nearer its pin. The third comes from
 ``scan_clk``'s port net, 203 um long to the clock-control cells of the clock
 tree. The chip should time the north-edge inputs and the scan ports flat, or
 keep those margins on them when it uses the models. Release 1.0's and 1.1's
-models keep the figures of their own release notes.
+models keep the figures of their own release notes. Release 1.4's models,
+written and judged in sign-off's parasitics (``make ECO=4 check-views``), miss
+by more on the same 76 ports: the register-port inputs up to -15.5 ps on setup
+and +7.4 ps on hold, the resets -5.4 ps, ``scan_in`` -10.8 and +5.4 ps, and
+``scan_out`` in shift -17.2 and +14.7 ps, at SS; the south edge stays within
+1.85 ps. The figures above and in ``signoff/pending`` are 1.2's.
 
 Three figures of the timing-model writer are corrected when the files are
 merged: clock-to-output and clock-tree arcs

@@ -354,3 +354,13 @@ Runs
      - 0
      - 125,520
      - 46,759
+   * - release 1.4 whole runs with ``--record`` and project checks (``release_1.4.rst``)
+     - 8074216 (whole runs), c408c94 (project checks)
+     - SIGNOFF PASS both workloads, 30 passed, recorded; 21 of 21 project checks pass
+     - +17.0 (func SS)
+     - 0
+     - +11.8 (func FF, port path; internal +12.2)
+     - 0
+     - 0
+     - 125,520
+     - 46,759

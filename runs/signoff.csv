@@ -125,6 +125,48 @@ platypus_pal_1.3-shift,synth_cells,102134
 platypus_pal_1.3-shift,timed_endpoints,113148
 platypus_pal_1.3-shift,unit_cycles_times_lanes,1040
 platypus_pal_1.3-shift,wire_length_um,1.11432e+06
+platypus_pal_1.4-func,bench_cycles,10822
+platypus_pal_1.4-func,bench_lanes,2
+platypus_pal_1.4-func,bench_shift_end_ns,2023
+platypus_pal_1.4-func,bench_shift_start_ns,18
+platypus_pal_1.4-func,bench_unit_cycles,520
+platypus_pal_1.4-func,bench_workload_end_ns,9302
+platypus_pal_1.4-func,bench_workload_start_ns,2372
+platypus_pal_1.4-func,cell_area_um2,20669.5
+platypus_pal_1.4-func,core_area_um2,39666.5
+platypus_pal_1.4-func,die_area_um2,72055.7
+platypus_pal_1.4-func,excepted_endpoints,732
+platypus_pal_1.4-func,exceptions,14
+platypus_pal_1.4-func,hold_slack_ns,0.011812
+platypus_pal_1.4-func,max_delays_ns,5.952
+platypus_pal_1.4-func,period_ns,0.952
+platypus_pal_1.4-func,power_mw,108.171
+platypus_pal_1.4-func,setup_slack_ns,0.016969
+platypus_pal_1.4-func,synth_cells,102134
+platypus_pal_1.4-func,timed_endpoints,113148
+platypus_pal_1.4-func,unit_cycles_times_lanes,1040
+platypus_pal_1.4-func,wire_length_um,1.11432e+06
+platypus_pal_1.4-shift,bench_cycles,10822
+platypus_pal_1.4-shift,bench_lanes,2
+platypus_pal_1.4-shift,bench_shift_end_ns,2023
+platypus_pal_1.4-shift,bench_shift_start_ns,18
+platypus_pal_1.4-shift,bench_unit_cycles,520
+platypus_pal_1.4-shift,bench_workload_end_ns,9302
+platypus_pal_1.4-shift,bench_workload_start_ns,2372
+platypus_pal_1.4-shift,cell_area_um2,20669.5
+platypus_pal_1.4-shift,core_area_um2,39666.5
+platypus_pal_1.4-shift,die_area_um2,72055.7
+platypus_pal_1.4-shift,excepted_endpoints,732
+platypus_pal_1.4-shift,exceptions,14
+platypus_pal_1.4-shift,hold_slack_ns,0.011812
+platypus_pal_1.4-shift,max_delays_ns,5.952
+platypus_pal_1.4-shift,period_ns,0.952
+platypus_pal_1.4-shift,power_mw,39.2532
+platypus_pal_1.4-shift,setup_slack_ns,0.016969
+platypus_pal_1.4-shift,synth_cells,102134
+platypus_pal_1.4-shift,timed_endpoints,113148
+platypus_pal_1.4-shift,unit_cycles_times_lanes,1040
+platypus_pal_1.4-shift,wire_length_um,1.11432e+06
 platypus_pal_eco-func,bench_cycles,10822
 platypus_pal_eco-func,bench_lanes,2
 platypus_pal_eco-func,bench_shift_end_ns,2023

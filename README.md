@@ -11,9 +11,68 @@ macros and full scan in 16 chains.
 
 ![Routed layout, signal layers M2 to M4 and macros](doc/layout.png)
 
-The picture is made by `make ECO=3 picture` from the routed design of release
-1.3 (commit e3b5633, final DEF MD5 e5799201). It looks like those of releases
-1.0 to 1.2: the delay buffers, moved buffers and spares are single cells.
+The picture is made by `make ECO=4 picture` from the routed design of release
+1.4 (commit 8074216, final DEF MD5 64c01559). It looks like those of releases
+1.0 to 1.3: the hold buffer, delay buffers, moved buffers and spares are
+single cells.
+
+## Release 1.4
+
+Release 1.4 mends one fault of release 1.3: its sign-off read +9.4 ps of hold
+at func FF at an SRAM data input (`wd_in[9]` of `u_original_s1_b0`), under the
+10 ps that the block keeps on internal paths for the chip, while the margin
+check passed, because it read an extraction that gives the vias no resistance.
+The margin check now extracts the layout with the kit's via resistance and
+times it in openroad, as sign-off does (`scripts/extract.tcl`), and fails on
+1.3's layout. An ECO on 1.3's routed database (`eco/release_1.4/`, `make
+ECO=4`) puts one hold buffer before each internal endpoint under 12 ps in
+those parasitics, which on 1.3 was that one input, and extracts its own
+layout the same way, so that the skew, margin and view figures of 1.4 are
+taken in sign-off's parasitics (`runs/sram_input_hold.rst`). The RTL and the
+synthesized netlist are 1.3's. What changed for the chip is in `doc/release_notes.rst`.
+
+Release 1.4 is commit 8074216 (final DEF MD5 64c01559). Both workloads of
+`signoff/platypus_pal_1.4.toml` passed the whole sign-off run with `--record`
+(SIGNOFF PASS, 30 checks passed, 4 not applicable), and all 21 project checks passed, in
+one `make ECO=4 signoff` in the working build folder (`runs/release_1.4.rst`,
+19:07 to 23:07 UTC on 2026-12-25; the whole runs at 8074216, the project
+checks at c408c94, which changes only how the Makefile names the extraction's
+program). The release bars
+(`--release`) were not run for 1.4. The table gives the targets against that
+run: "sign-off run" names its whole runs and "1.4 checks" its project checks
+with `ECO=4`. SRAM figures are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off verdict, function and shift workloads | SIGNOFF PASS | SIGNOFF PASS in both, 30 checks pass, 4 not applicable (antenna, levels, faults; record, since the figures were written) | sign-off run |
+| Frozen database | ports, pins, pin order, outline, placement, clock tree and V7 to M9 unchanged | 10 of 10 frozen items pass; 1 cell added, 0 removed, 0 moved, 2 nets rerouted, within the goals from the ECO's counts (1 / 0 / 0 / 3) | sign-off `frozen` and `goals` |
+| Project checks of `make signoff` | all pass | 21 of 21 pass, the same checks as 1.3's, with `margins` now in sign-off's parasitics (`build/eco4/logs/signoff_summary.txt`) | 1.4 checks |
+| Margins for the chip, internal paths, in sign-off's parasitics | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | hold +12.2 ps func FF (SRAM input `wd_in[0]` of `u_original_s1_b0`, estimate), +13.5 shift FF, +30.9 at SS; setup +26.6 at SS; sign-off reads the same 12.2 ps; release 1.3's layout fails at 9.4 ps | `make ECO=4 margins`, 1.4 checks |
+| Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +17.0 ps func SS (port path `index_ready`), +62.3 shift SS; +186.9 / +222.3 at FF | sign-off `slack` |
+| Hold at SS and FF, both modes | slack >= 0 | +30.9 ps at SS, +11.8 func FF (port path `scan_in[3]`), +13.5 shift FF | as above |
+| Skew, core domain in func with the SRAM clock pins / each shift group, sign-off's parasitics | <= 60 ps | 50.4 / 20.8 (rise) and 18.9 (fall) ps at SS; 33.1 / 23.6 and 16.1 at FF | `make ECO=4 skew`, 1.4 checks |
+| Unit interval at four lanes, between header beats at full rate | <= 280 cycles, a CTU <= 1120 | 272 cycles in every run, 1,088 a CTU, over nine kinds of content; release 1.2's RTL fails at 296 | `make ECO=4 lane-interval`, 1.4 checks |
+| Unit interval x lanes at two lanes | <= 1120 cycles | 520 x 2 = 1040 | sign-off `goals` |
+| SLVT share | <= 32 % of cells | 10.3 % | `make ECO=4 check-targets`, 1.4 checks |
+| Hold buffers | < 7 % of cell area | 4.46 % (11,709 buffers on data nets, 921.7 um2) | `make ECO=4 check-targets`, 1.4 checks |
+| Scan chains | 16, within two flops | 1,715 to 1,717 flops, as in 1.3; every chain shifted on the routed netlist | `make ECO=4 check-chains`, `scan-shift`, 1.4 checks |
+| Static IR drop, both workloads | <= 2.4 % per rail | func: 0.99 % VDD, 1.65 % VSS at 108.2 mW; shift: 0.52 % VDD, 0.99 % VSS at 39.3 mW (estimates) | sign-off `power` and `ir` |
+| Die area, cells | at most 72,700 um2 | 72,056 um2; 125,520 placed cells | sign-off `goals` |
+| Equivalence | the final netlist equals the patched RTL | equivalent (`make ECO=4 equivalence`); both damaged netlists proved different; sign-off `equiv` and `rtl` pass | 1.4 checks, sign-off run |
+| Testbench, coverage, mutants on the patched RTL | pass, 90 %, 85 % and 70 % | 17 bench and 24 gate-simulation items pass; 100 % of lines and branches; 29 of 30 and 20 of 20 mutants caught | sign-off run |
+| Hand-off models with a BUFx4 at each input / with 60 ps edges | within 2 ps of flat timing | with a BUFx4, the south edge within 2 ps (largest -1.85 ps) and the 76 ports in `signoff/pending` (register port up to -15.5 / +7.4 ps, resets -5.4 ps, `scan_in` -10.8 / +5.4 ps, `scan_out` in shift -17.2 / +14.7 ps, larger than 1.3's in sign-off's parasitics); with 60 ps edges every port within 1.19 ps | `make ECO=4 check-views`, 1.4 checks |
+
+Open for 1.4: the 76 ports in `signoff/pending`, as for 1.2 and 1.3; the
+hold buffer is a new cell in a free site, and no metal-only fix has been tried
+on the spares (design review S4, S5); the four-lane RTL is not synthesized or
+laid out, and the main testbench, which measures the interval at each unit's
+last beat, would report up to 358 cycles at four lanes
+(`runs/lane_interval.rst`); the stages of 1.0 to 1.3 extract without the
+vias' resistance, so their own reports read via-rich paths a few ps fast
+(`runs/sram_input_hold.rst`). In sign-off's parasitics the pending ports'
+models miss flat timing by about twice 1.3's figures, which the rows of
+`signoff/pending` still give; the cause was not looked into. Releases 1.0 to
+1.3 fail the skew or the margin check as they now stand.
 
 ## Release 1.3
 
@@ -51,7 +110,7 @@ checks with `ECO=3`. SRAM figures are estimates.
 | Skew, core domain in func with the SRAM clock pins / each shift group | <= 60 ps | 52.8 / 21.5 (rise) and 19.5 (fall) ps at SS; 35.0 / 23.6 and 16.7 at FF | `make ECO=3 skew`, 1.3 checks |
 | Core clock 1.05 GHz, setup at SS 0.63 V 100 C, 5 % OCV, 30 ps | slack >= 0 | +17.0 ps func SS (port path `index_ready`), +62.3 shift SS; +186.9 / +222.3 at FF | sign-off `slack` |
 | Hold at SS and FF, both modes | slack >= 0 | +30.9 ps at SS, +9.4 func FF (SRAM data input of `u_original_s1_b0`, estimate), +13.5 shift FF | as above |
-| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | setup +17.3 ps; hold +13.7 func FF and shift FF, +32.2 at SS (flow timing, extracted) | `make ECO=3 margins`, 1.3 checks |
+| Margins for the chip, internal paths | setup >= 10 ps at SS, hold >= 10 ps at SS and FF | not met: hold +9.4 ps func FF at an SRAM data input in sign-off's parasitics (sign-off `slack`, and `make ECO=4 margins`'s case); the check as it then stood read +13.7 in the flow's extraction, which gives the vias no resistance; setup +17.3 | `make ECO=3 margins` at e3b5633, 1.3 checks |
 | SLVT share | <= 32 % of cells | 10.3 % | `make ECO=3 check-targets`, 1.3 checks |
 | Hold buffers | < 7 % of cell area | 4.46 % | `make ECO=3 check-targets`, 1.3 checks |
 | Scan chains | 16, within two flops | 1,715 to 1,717 flops, as in 1.2; every chain shifted on the routed netlist | `make ECO=3 check-chains`, `scan-shift`, 1.3 checks |
@@ -65,8 +124,8 @@ Open for 1.3: the 76 ports in `signoff/pending`, as for 1.2; no metal-only fix
 has been tried on the spares (design review S4, S5); the four-lane RTL is not
 synthesized or laid out, and the main testbench, which measures the interval
 at each unit's last beat, would report up to 358 cycles at four lanes
-(`runs/lane_interval.rst`). The earlier releases fail the skew check as it
-now stands.
+(`runs/lane_interval.rst`); the SRAM data input that kept 9.4 ps of hold,
+mended in 1.4. The earlier releases fail the skew check as it now stands.
 
 ## Release 1.2
 
@@ -223,49 +282,54 @@ sign-off figures. The RTL of 1.0 is frozen at commit 3fc4aaa and locked.
 The test command is `make ci`, which `.ci/run` calls. It builds the newest
 release's chain through detailed routing: release 1.0's flow at full size with
 its placed-design floorplan check and early sign-off, then 1.1's ECO on it,
-1.2's ECO on that and 1.3's on 1.2's. Then `make ECO=3 eco3-ci` runs release
-1.3's checks: the sign-off command's lock, design, bench, mutant and coverage
-checks on the patched RTL, the four-lane interval bench, chains, routed slack,
-targets, skew, margins, grid and macros, the four-state reset,
+1.2's ECO on that, 1.3's on 1.2's and 1.4's on 1.3's. Then `make ECO=4
+eco4-ci` runs release 1.4's checks: the sign-off command's lock, design,
+bench, mutant and coverage checks on the patched RTL, the four-lane interval
+bench, chains, routed slack, targets, skew, margins (with release 1.3's layout
+as a case that must fail), grid and macros, the four-state reset,
 register-acknowledge, reset-order and reset-case benches on the RTL and the
 routed netlist, scan shift, the hand-off views with their pin and model checks
 (the BUFx4 case judged), the spares, and the equivalence of the final netlist
 to the patched RTL. The checks that only the earlier releases need stay as make
 targets: `make ci-1.0` (1.0's census of inverters, chain, route, target, skew,
-margin, view and equivalence checks), `make ECO=1 eco-ci` (1.1's) and `make
-ECO=2 eco2-ci` (1.2's). The skew check of all four releases counts the SRAM
-clock pins, so 1.0 to 1.2 now fail it at 110.9 ps; only 1.3 meets it. A dry run of `.ci/run` in a fresh clone of
-e3b5633 with an empty cache passed in 4,046 s (67 minutes, 2026-12-25 15:21 to
-16:28 UTC), beside 1.3's project checks for its first 37 minutes; it rebuilt
-the final DEFs of 1.0, 1.1, 1.2 and 1.3 byte for byte. That is within the
-180-minute limit and over the 30 minutes aimed at; a run with a warm cache
-rebuilds no stage whose inputs are unchanged.
+margin, view and equivalence checks), `make ECO=1 eco-ci` (1.1's), `make ECO=2
+eco2-ci` (1.2's) and `make ECO=3 eco3-ci` (1.3's). The skew check counts the
+SRAM clock pins, so 1.0 to 1.2 fail it at 110.9 ps, and the margin check reads
+sign-off's parasitics, so 1.3 fails it at 9.4 ps; only 1.4 meets both. Two dry runs of `.ci/run`, each in a fresh clone with its build
+folder linked to a copy of the CI cache as the last landing left it (1.0 to
+1.3 built), passed beside the whole sign-off runs: at 8074216 in 5,007 s and at
+c408c94 in 4,892 s (82 minutes, 2026-12-25 20:43 to 22:05 UTC), both
+rebuilding 1.4's final DEF byte for byte (`runs/release_1.4.rst`). That is
+within the 180-minute limit and over the 30 minutes aimed at. A dry run from
+an empty cache was not made for 1.4; 1.3's took 67 minutes.
 
 `make gds` rebuilds release 1.0's layout stages from the committed files,
-`make ECO=1 gds` its ECO on top, `make ECO=2 gds` release 1.2's ECO on that and
-`make ECO=3 gds` release 1.3's on 1.2's; `ECO=1` puts every result under
-`build/eco/` and switches the RTL, the checks and the sign-off configuration to
-release 1.1's, `ECO=2` puts them under `build/eco2/` with 1.1's RTL and
-netlist and 1.2's configuration, and `ECO=3` under `build/eco3/` with 1.3's
-patched RTL, 1.1's netlist and 1.3's configuration. `make views` (or `make
-ECO=1 views` to `make ECO=3 views`) writes the hand-off views (see
-`doc/integration.rst`). `make signoff` signs off release 1.3: it builds the
-four layouts and the views, runs the whole sign-off for both workloads, then
-every project check that stands for a target or a requirement
-(`check-floorplan`, `check-chains`, `check-route`, `check-targets`, `skew`,
-`margins`, `scan-shift`, `x-check`, `register-ack`, `macro-power`,
-`equivalence`, `equivalence-case`, `equivalence-gate-case`, `check-pins`,
-`check-views`, `register-reset-order`, `register-reset-order-netlist`,
-`reset-cases`, `x-check-netlist`, `check-spares`, `lane-interval`), and ends
-with one line for each in `build/eco3/logs/signoff_summary.txt`, failing if
-any fails. `make release` is `make signoff` with the release bars on both
-whole runs, and `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0`
-sign off releases 1.2, 1.1 and 1.0 the same way (their skew check now fails,
-as above). Results go to `build/` (or `BUILD=...`),
-and a stage reruns only when the content of its inputs changes. CI leaves out,
-for their run time, the whole sign-off runs and the check that reads them
-(`macro-power`), and the damaged netlists that the equivalence checker must
-reject (`equivalence-case`, `equivalence-gate-case`, about 10 minutes each).
+`make ECO=1 gds` its ECO on top, `make ECO=2 gds` release 1.2's ECO on that,
+`make ECO=3 gds` release 1.3's on 1.2's and `make ECO=4 gds` release 1.4's on
+1.3's; `ECO=1` puts every result under `build/eco/` and switches the RTL, the
+checks and the sign-off configuration to release 1.1's, `ECO=2` puts them
+under `build/eco2/` with 1.1's RTL and netlist and 1.2's configuration,
+`ECO=3` under `build/eco3/` with 1.3's patched RTL, 1.1's netlist and 1.3's
+configuration, and `ECO=4` under `build/eco4/` with the same RTL and netlist
+and 1.4's configuration. `make views` (or `make ECO=1 views` to `make ECO=4
+views`) writes the hand-off views (see `doc/integration.rst`). `make signoff`
+signs off release 1.4: it builds the five layouts and the views, runs the whole
+sign-off for both workloads, then every project check that stands for a target
+or a requirement (`check-floorplan`, `check-chains`, `check-route`,
+`check-targets`, `skew`, `margins`, `scan-shift`, `x-check`, `register-ack`,
+`macro-power`, `equivalence`, `equivalence-case`, `equivalence-gate-case`,
+`check-pins`, `check-views`, `register-reset-order`,
+`register-reset-order-netlist`, `reset-cases`, `x-check-netlist`,
+`check-spares`, `lane-interval`), and ends with one line for each in
+`build/eco4/logs/signoff_summary.txt`, failing if any fails. `make release` is
+`make signoff` with the release bars on both whole runs, and `make
+signoff-1.3`, `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0`
+sign off releases 1.3 to 1.0 the same way (their skew or margin check now
+fails, as above). Results go to `build/` (or `BUILD=...`), and a stage reruns
+only when the content of its inputs changes. CI leaves out, for their run time,
+the whole sign-off runs and the check that reads them (`macro-power`), and the
+damaged netlists that the equivalence checker must reject
+(`equivalence-case`, `equivalence-gate-case`, about 10 minutes each).
 
 The project needs the installed sign-off command `signoff`, Verilator, OpenROAD,
 OpenSTA (`sta`), Yosys and KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
