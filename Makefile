@@ -686,8 +686,16 @@ check-pins:
 
 # the models against flat timing of the routed netlist in a one-instance harness at SS and FF, judged
 # with 60 ps edges at the inputs and reported with the BUFx4 of the block's constraints, then a model
-# with one setup arc 30 ps too large, which must fail
+# with one setup arc 30 ps too large, which must fail. From release 1.2 on the BUFx4 table is judged
+# too: a port that misses stands in the release's rows with its figures, release 1.4's in
+# signoff/pending and the earlier releases' in their ECO folders; with 1.4, release 1.2's rows and
+# the list without scan_in[3] must fail
 CHECK_VIEWS = $(CHECKS_DIR)/views
+comma := ,
+VIEW_ROWS_2 := eco/release_1.2/view_ports.pending
+VIEW_ROWS_3 := eco/release_1.3/view_ports.pending
+VIEW_ROWS_4 := signoff/pending
+VIEW_ROWS = $(VIEW_ROWS_$(ECO))
 HARNESS_ENV = FLOW_HOME=$(FLOW_HOME) HARNESS=$(CHECK_VIEWS)/harness.v NETLIST=$(RESULTS)/final.v \
 	SPEF=$(RESULTS)/final.spef PORT_SPEF=$(CHECK_VIEWS)/harness_ports.spef
 check-views: NUM_CORES := $(CHECK_THREADS)
@@ -703,13 +711,18 @@ check-views:
 		$(call layout,scripts/view_harness.tcl,$(CHECK_VIEWS)/$$folder/$$run.log) \
 		|| { echo "FAIL check-views: no report of $$run$$suffix, see $(CHECK_VIEWS)/$$folder/$$run.log"; exit 1; }; \
 	done; done; done; done
-	python3 scripts/check_views.py $(if $(filter 2 3 4,$(ECO)),judge $(CHECK_VIEWS)/check_views_drivers.txt signoff/pending,report \
+	python3 scripts/check_views.py $(if $(filter 2 3 4,$(ECO)),judge $(CHECK_VIEWS)/check_views_drivers.txt $(VIEW_ROWS),report \
 		$(CHECK_VIEWS)/check_views_drivers.txt) $(CHECK_VIEWS)/drivers/*.txt
 ifneq ($(filter 2 3 4,$(ECO)),)
-	@grep -v "^view_port_scan_in\[3\] " signoff/pending > $(CHECK_VIEWS)/case/pending_without_scan_in_3
+	@grep -v "^view_port_scan_in\[3\] " $(VIEW_ROWS) > $(CHECK_VIEWS)/case/pending_without_scan_in_3
 	@if python3 scripts/check_views.py judge $(CHECK_VIEWS)/case/check_views_drivers.txt $(CHECK_VIEWS)/case/pending_without_scan_in_3 \
 		$(CHECK_VIEWS)/drivers/*.txt > $(CHECK_VIEWS)/case/judge.log 2>&1; then \
 		$(call must_fail,the pending list without scan_in[3],$(CHECK_VIEWS)/case/judge.log,FAIL scan in func at SS: scan_in\[3\])
+endif
+ifeq ($(ECO),4)
+	@if python3 scripts/check_views.py judge $(CHECK_VIEWS)/case/check_views_drivers.txt $(VIEW_ROWS_2) \
+		$(CHECK_VIEWS)/drivers/*.txt > $(CHECK_VIEWS)/case/judge_rows_1.2.log 2>&1; then \
+		$(call must_fail,the pending list of release 1.2,$(CHECK_VIEWS)/case/judge_rows_1.2.log,FAIL view_port_reg_wdata\[14\]: setup misses by -15.49 ps (func SS)$(comma) more than its row)
 endif
 	python3 scripts/damage_liberty.py $(VIEWS)/lib/platypus_pal_SS.lib pixel_valid 30 $(CHECK_VIEWS)/case/platypus_pal_SS.lib
 	@$(HARNESS_ENV) MODE=func CORNER=SS VIEW=model SDC=$(CHECK_VIEWS)/harness_func_SS_model.sdc \

@@ -13,8 +13,16 @@ compare  compares the worst setup and hold slack of every port between the model
 report   the same table for the harness with the block constraints' BUFx4 at every input, which is
          written and printed but not judged (releases 1.0 and 1.1)
 judge    check_views.py judge TABLE PENDING REPORT...: the BUFx4 table judged as compare judges, where a
-         port that misses passes only while PENDING lists it as view_port_PORT, and a listed port that
-         meets fails (release 1.2 on)
+         port that misses passes only while PENDING lists it as view_port_PORT with its figures, and a
+         listed port that meets fails (release 1.2 on). A row gives each check that misses by more than
+         the tolerance as "setup -5.01 ps (func SS)" or "hold +2.11 ps (shift FF)": the port's worst
+         difference over the modes and corners compared, rounded to 0.01 ps. A miss larger than its
+         row's figure fails, as do a figure that differs from the one measured, a missing figure and a
+         figure for a check within the tolerance.
+rows     check_views.py rows PENDING REPORT...: PENDING again on standard output, with the figures of
+         each view_port_ row written from the BUFx4 reports; each row keeps its cause (the text after
+         the figures' ": "), and every other line stays as it is. It fails where a port misses and has
+         no row, since a cause is written by hand.
 """
 import os
 import re
@@ -186,15 +194,110 @@ def read_report(path):
     return key, slacks
 
 
+FIGURE = re.compile(r"(setup|hold) ([+-]\d+\.\d\d) ps \((func|shift) (SS|FF)\)")
+ROW = re.compile(r"(\S+)(\s+)with a BUFx4 driver the model is off by (.*?): (.*)")
+
+
 def read_pending(path):
-    """The project's own keys of the pending list: first words without a colon."""
-    keys = set()
+    """The project's own rows of the pending list (first words without a colon), each with the figures
+    that a view_port_ row gives: {check: (figure as written, mode, corner)}."""
+    rows = {}
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             fields = line.split()
-            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
-                keys.add(fields[0])
-    return keys
+            if not fields or fields[0].startswith("#") or ":" in fields[0]:
+                continue
+            figures = {}
+            if fields[0].startswith("view_port_"):
+                match = ROW.fullmatch(line.rstrip("\n"))
+                if not match:
+                    raise CheckError(f"{path}:{number}: {fields[0]}: no 'with a BUFx4 driver the model is off by "
+                                     f"FIGURES: CAUSE'")
+                parts = match.group(3).split("; ")
+                for part in parts:
+                    figure = FIGURE.fullmatch(part)
+                    if not figure:
+                        raise CheckError(f"{path}:{number}: {fields[0]}: unparsed figure '{part}'")
+                    check, value, mode, corner = figure.groups()
+                    if check in figures:
+                        raise CheckError(f"{path}:{number}: {fields[0]}: two {check} figures")
+                    figures[check] = (value, mode, corner)
+            if fields[0] in rows:
+                raise CheckError(f"{path}:{number}: {fields[0]} has two rows")
+            rows[fields[0]] = figures
+    return rows
+
+
+def figure_failures(port, figures, worst):
+    """A pending port's figures against its worst differences {check: (difference, mode, corner)}."""
+    failures = []
+    for check in ("setup", "hold"):
+        measured, given = worst.get(check), figures.get(check)
+        over = measured is not None and abs(measured[0]) > TOLERANCE_PS
+        text = None if measured is None else f"{measured[0]:+.2f} ps ({measured[1]} {measured[2]})"
+        if given is None:
+            if over:
+                failures.append(f"view_port_{port}: {check} misses by {text} and its row gives no {check} figure")
+            continue
+        written = f"{given[0]} ps ({given[1]} {given[2]})"
+        if measured is None:
+            failures.append(f"view_port_{port}: its row gives {check} {written} where the port has no {check} "
+                            f"check: remove the figure")
+        elif not over:
+            failures.append(f"view_port_{port}: its row gives {check} {written} where the port is within "
+                            f"{TOLERANCE_PS:g} ps, at {text}: remove the figure")
+        elif abs(measured[0]) > abs(float(given[0])) + 0.005:
+            failures.append(f"view_port_{port}: {check} misses by {text}, more than its row's {written}")
+        elif text != written:
+            failures.append(f"view_port_{port}: its row gives {check} {written}, and this layout {text}")
+    return failures
+
+
+def worst_differences(paths):
+    """Each port's worst model less flat difference of each check over the modes and corners compared."""
+    reports = read_reports(paths)
+    worst = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            model = reports[(mode, corner, "model")]
+            flat = reports[(mode, corner, "flat")]
+            for port in sorted(flat):
+                if group_of(port) not in COMPARED[mode]:
+                    continue
+                for index, check in enumerate(("setup", "hold")):
+                    first, second = flat[port][index], model[port][index]
+                    if first is None or second is None:
+                        continue
+                    entry = worst.setdefault(port, {})
+                    if check not in entry or abs(second - first) > abs(entry[check][0]):
+                        entry[check] = (second - first, mode, corner)
+    return worst
+
+
+def rows(pending, paths):
+    keys = read_pending(pending)
+    worst = worst_differences(paths)
+    missing = [port for port, checks in sorted(worst.items())
+               if any(abs(value[0]) > TOLERANCE_PS for value in checks.values()) and f"view_port_{port}" not in keys]
+    if missing:
+        raise CheckError(f"{len(missing)} ports miss and have no row in {pending}: {', '.join(missing[:8])}")
+    written = 0
+    with open(pending) as handle:
+        for line in handle:
+            match = ROW.fullmatch(line.rstrip("\n"))
+            if not line.startswith("view_port_") or not match:
+                print(line, end="")
+                continue
+            port = match.group(1)[len("view_port_"):]
+            figures = [f"{check} {value:+.2f} ps ({mode} {corner})"
+                       for check, (value, mode, corner) in sorted(worst.get(port, {}).items(), key=lambda item: item[0] != "setup")
+                       if abs(value) > TOLERANCE_PS]
+            if not figures:
+                raise CheckError(f"view_port_{port} is within {TOLERANCE_PS:g} ps: remove the row")
+            print(f"{match.group(1)}{match.group(2)}with a BUFx4 driver the model is off by {'; '.join(figures)}: "
+                  f"{match.group(4)}")
+            written += 1
+    print(f"check_views: rows, the figures of {written} rows written from {len(paths)} reports", file=sys.stderr)
 
 
 def group_of(port):
@@ -204,7 +307,7 @@ def group_of(port):
     return None
 
 
-def compare(table, paths, judged=True, pending=None, drivers=False):
+def read_reports(paths):
     reports = {}
     for path in paths:
         key, slacks = read_report(path)
@@ -216,6 +319,13 @@ def compare(table, paths, judged=True, pending=None, drivers=False):
             for view in VIEWS:
                 if (mode, corner, view) not in reports:
                     raise CheckError(f"no report of {mode} at {corner}, {view} view")
+            if sorted(reports[(mode, corner, "model")]) != sorted(reports[(mode, corner, "flat")]):
+                raise CheckError(f"{mode} at {corner}: the harness ports differ between the views")
+    return reports
+
+
+def compare(table, paths, judged=True, pending=None, drivers=False):
+    reports = read_reports(paths)
 
     failures, rows, largest = [], [], (0.0, "")
     pending_missed = set()
@@ -223,8 +333,6 @@ def compare(table, paths, judged=True, pending=None, drivers=False):
         for corner in CORNERS:
             model = reports[(mode, corner, "model")]
             flat = reports[(mode, corner, "flat")]
-            if sorted(model) != sorted(flat):
-                raise CheckError(f"{mode} at {corner}: the harness ports differ between the views")
             found = {group: {"ports": 0, "setup": None, "hold": None, "port": "-"} for group in COMPARED[mode]}
             for port in sorted(flat):
                 group = group_of(port)
@@ -266,9 +374,15 @@ def compare(table, paths, judged=True, pending=None, drivers=False):
                 rows.append((mode, corner, group, entry["ports"], entry["setup"], entry["hold"], verdict))
 
     if pending is not None:
+        worst = worst_differences(paths)
         for key in sorted(pending):
-            if key.startswith("view_port_") and key[len("view_port_"):] not in pending_missed:
+            if not key.startswith("view_port_"):
+                continue
+            port = key[len("view_port_"):]
+            if port not in pending_missed:
                 failures.append(f"{key} is pending but within {TOLERANCE_PS:g} ps: remove the row")
+            else:
+                failures += figure_failures(port, pending[key], worst.get(port, {}))
     with open(table, "w") as handle:
         if judged and drivers:
             handle.write(f"# largest slack difference of each port group, model less flat, in ps, with a BUFx4 at every\n"
@@ -292,7 +406,8 @@ def compare(table, paths, judged=True, pending=None, drivers=False):
         if not judged:
             print(f"check_views: FAIL {len(failures)} port checks missing with drivers, see {table}")
             sys.exit(1)
-        print(f"check_views: FAIL {len(failures)} port checks off by more than {TOLERANCE_PS:g} ps or missing, see {table}")
+        print(f"check_views: FAIL {len(failures)} port checks off by more than {TOLERANCE_PS:g} ps or missing"
+              f"{', or not as their pending rows give' if pending is not None else ''}, see {table}")
         sys.exit(1)
     if not judged:
         print(f"check_views: with BUFx4 drivers, largest difference {largest[0]:.2f} ps ({largest[1]}), "
@@ -300,7 +415,7 @@ def compare(table, paths, judged=True, pending=None, drivers=False):
         return
     if drivers:
         print(f"check_views: PASS with BUFx4 drivers, every port within {TOLERANCE_PS:g} ps of flat timing but "
-              f"{len(pending_missed)} pending ports, largest {largest[0]:.2f} ps ({largest[1]})")
+              f"{len(pending_missed)} pending ports, each as its row gives, largest {largest[0]:.2f} ps ({largest[1]})")
         return
     print(f"check_views: PASS every port within {TOLERANCE_PS:g} ps of flat timing, largest "
           f"{largest[0]:.2f} ps ({largest[1]})")
@@ -315,12 +430,14 @@ def main():
             compare(arguments[1], arguments[2:])
         elif arguments[:1] == ["judge"] and len(arguments) >= 4:
             compare(arguments[1], arguments[3:], pending=read_pending(arguments[2]), drivers=True)
+        elif arguments[:1] == ["rows"] and len(arguments) >= 3:
+            rows(arguments[1], arguments[2:])
         elif arguments[:1] == ["report"] and len(arguments) >= 3:
             compare(arguments[1], arguments[2:], judged=False)
         else:
             sys.exit(__doc__)
     except (CheckError, SdcError, OSError) as error:
-        print(f"FAIL check_views: {error}")
+        print(f"FAIL check_views: {error}", file=sys.stderr if arguments[:1] == ["rows"] else sys.stdout)
         sys.exit(1)
 
 
