@@ -14,11 +14,11 @@ report   the same table for the harness with the block constraints' BUFx4 at eve
          written and printed but not judged (releases 1.0 and 1.1)
 judge    check_views.py judge TABLE PENDING REPORT...: the BUFx4 table judged as compare judges, where a
          port that misses passes only while PENDING lists it as view_port_PORT with its figures, and a
-         listed port that meets fails (release 1.2 on). A row gives each check that misses by more than
-         the tolerance as "setup -5.01 ps (func SS)" or "hold +2.11 ps (shift FF)": the port's worst
-         difference over the modes and corners compared, rounded to 0.01 ps. A miss larger than its
-         row's figure fails, as do a figure that differs from the one measured, a missing figure and a
-         figure for a check within the tolerance.
+         listed port that meets fails (release 1.2 on). A row gives each check in each mode compared
+         that misses by more than the tolerance, as "setup -5.01 ps (func SS)" or "hold +2.11 ps
+         (shift FF)": the port's worst difference of SS and FF, rounded to 0.01 ps. A miss larger than
+         its row's figure fails, as do a figure that differs from the one measured, a missing figure
+         and a figure for a check within the tolerance.
 rows     check_views.py rows PENDING REPORT...: PENDING again on standard output, with the figures of
          each view_port_ row written from the BUFx4 reports; each row keeps its cause (the text after
          the figures' ": "), and every other line stays as it is. It fails where a port misses and has
@@ -200,7 +200,7 @@ ROW = re.compile(r"(\S+)(\s+)with a BUFx4 driver the model is off by (.*?): (.*)
 
 def read_pending(path):
     """The project's own rows of the pending list (first words without a colon), each with the figures
-    that a view_port_ row gives: {check: (figure as written, mode, corner)}."""
+    that a view_port_ row gives: {(check, mode): (figure as written, corner)}."""
     rows = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -219,30 +219,35 @@ def read_pending(path):
                     if not figure:
                         raise CheckError(f"{path}:{number}: {fields[0]}: unparsed figure '{part}'")
                     check, value, mode, corner = figure.groups()
-                    if check in figures:
-                        raise CheckError(f"{path}:{number}: {fields[0]}: two {check} figures")
-                    figures[check] = (value, mode, corner)
+                    if (check, mode) in figures:
+                        raise CheckError(f"{path}:{number}: {fields[0]}: two {check} figures in {mode}")
+                    figures[(check, mode)] = (value, corner)
             if fields[0] in rows:
                 raise CheckError(f"{path}:{number}: {fields[0]} has two rows")
             rows[fields[0]] = figures
     return rows
 
 
+KEYS = [(check, mode) for check in ("setup", "hold") for mode in MODES]
+
+
 def figure_failures(port, figures, worst):
-    """A pending port's figures against its worst differences {check: (difference, mode, corner)}."""
+    """A pending port's figures {(check, mode): (figure as written, corner)} against its worst differences
+    {(check, mode): (difference, corner)}."""
     failures = []
-    for check in ("setup", "hold"):
-        measured, given = worst.get(check), figures.get(check)
+    for check, mode in KEYS:
+        measured, given = worst.get((check, mode)), figures.get((check, mode))
         over = measured is not None and abs(measured[0]) > TOLERANCE_PS
-        text = None if measured is None else f"{measured[0]:+.2f} ps ({measured[1]} {measured[2]})"
+        text = None if measured is None else f"{measured[0]:+.2f} ps ({mode} {measured[1]})"
         if given is None:
             if over:
-                failures.append(f"view_port_{port}: {check} misses by {text} and its row gives no {check} figure")
+                failures.append(f"view_port_{port}: {check} in {mode} misses by {text} and its row gives no "
+                                f"{check} figure in {mode}")
             continue
-        written = f"{given[0]} ps ({given[1]} {given[2]})"
+        written = f"{given[0]} ps ({mode} {given[1]})"
         if measured is None:
             failures.append(f"view_port_{port}: its row gives {check} {written} where the port has no {check} "
-                            f"check: remove the figure")
+                            f"check in {mode}: remove the figure")
         elif not over:
             failures.append(f"view_port_{port}: its row gives {check} {written} where the port is within "
                             f"{TOLERANCE_PS:g} ps, at {text}: remove the figure")
@@ -254,7 +259,8 @@ def figure_failures(port, figures, worst):
 
 
 def worst_differences(paths):
-    """Each port's worst model less flat difference of each check over the modes and corners compared."""
+    """Each port's worst model less flat difference of each check in each mode compared, over SS and FF:
+    {port: {(check, mode): (difference, corner)}}."""
     reports = read_reports(paths)
     worst = {}
     for mode in MODES:
@@ -269,8 +275,8 @@ def worst_differences(paths):
                     if first is None or second is None:
                         continue
                     entry = worst.setdefault(port, {})
-                    if check not in entry or abs(second - first) > abs(entry[check][0]):
-                        entry[check] = (second - first, mode, corner)
+                    if (check, mode) not in entry or abs(second - first) > abs(entry[(check, mode)][0]):
+                        entry[(check, mode)] = (second - first, corner)
     return worst
 
 
@@ -289,9 +295,10 @@ def rows(pending, paths):
                 print(line, end="")
                 continue
             port = match.group(1)[len("view_port_"):]
-            figures = [f"{check} {value:+.2f} ps ({mode} {corner})"
-                       for check, (value, mode, corner) in sorted(worst.get(port, {}).items(), key=lambda item: item[0] != "setup")
-                       if abs(value) > TOLERANCE_PS]
+            found = worst.get(port, {})
+            figures = [f"{check} {found[(check, mode)][0]:+.2f} ps ({mode} {found[(check, mode)][1]})"
+                       for check, mode in KEYS
+                       if (check, mode) in found and abs(found[(check, mode)][0]) > TOLERANCE_PS]
             if not figures:
                 raise CheckError(f"view_port_{port} is within {TOLERANCE_PS:g} ps: remove the row")
             print(f"{match.group(1)}{match.group(2)}with a BUFx4 driver the model is off by {'; '.join(figures)}: "

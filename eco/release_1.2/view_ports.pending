@@ -1,7 +1,8 @@
 # release 1.2: ports whose Liberty model misses flat timing by more than 2 ps with the BUFx4 of the block's
 # constraints at every input; make ECO=2 check-views holds each port to its row, and make ECO=4 check-views
-# must fail with these rows. Figures: model less flat slack in ps, the worst of SS and FF, from make ECO=2
-# check-views on the 1.2 layout (runs/eco_ports_spares.rst), as scripts/check_views.py rows writes them
+# must fail with these rows. Figures: model less flat slack in ps, the worst of SS and FF in each mode,
+# written by scripts/check_views.py rows from make ECO=2 check-views on the 1.2 layout, run on 2026-12-26
+# (runs/port_model_rows.rst)
 view_port_core_rst_n  with a BUFx4 driver the model is off by setup -5.01 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
 view_port_ctrl_rst_n  with a BUFx4 driver the model is off by setup -2.96 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
 view_port_reg_addr[0]  with a BUFx4 driver the model is off by setup -3.53 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
@@ -46,22 +47,22 @@ view_port_reg_wdata[29]  with a BUFx4 driver the model is off by setup -3.94 ps 
 view_port_reg_wdata[30]  with a BUFx4 driver the model is off by setup -3.90 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
 view_port_reg_wdata[31]  with a BUFx4 driver the model is off by setup -3.87 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
 view_port_reg_write  with a BUFx4 driver the model is off by setup -6.62 ps (func SS); hold +2.25 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
-view_port_scan_in[0]  with a BUFx4 driver the model is off by setup -5.13 ps (func SS); hold -6.29 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[1]  with a BUFx4 driver the model is off by setup -5.50 ps (func SS); hold -6.06 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[2]  with a BUFx4 driver the model is off by setup +3.87 ps (shift SS); hold -7.02 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[3]  with a BUFx4 driver the model is off by setup -6.29 ps (func SS); hold -5.65 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[4]  with a BUFx4 driver the model is off by setup -5.66 ps (func SS); hold -5.91 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[5]  with a BUFx4 driver the model is off by setup -6.03 ps (func SS); hold -5.73 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[6]  with a BUFx4 driver the model is off by setup -4.37 ps (func SS); hold -6.65 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[7]  with a BUFx4 driver the model is off by setup -4.76 ps (func SS); hold -6.63 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[8]  with a BUFx4 driver the model is off by setup +8.57 ps (shift SS); hold -12.84 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[9]  with a BUFx4 driver the model is off by setup +8.37 ps (shift SS); hold -12.74 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[10]  with a BUFx4 driver the model is off by setup +7.43 ps (shift SS); hold -12.17 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[11]  with a BUFx4 driver the model is off by setup +9.26 ps (shift SS); hold -13.18 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[12]  with a BUFx4 driver the model is off by setup +7.44 ps (shift SS); hold -12.16 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[13]  with a BUFx4 driver the model is off by setup -7.37 ps (func SS); hold -11.26 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[14]  with a BUFx4 driver the model is off by setup +7.50 ps (shift SS); hold -12.27 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[15]  with a BUFx4 driver the model is off by setup +9.55 ps (shift SS); hold -13.35 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[0]  with a BUFx4 driver the model is off by setup -5.13 ps (func SS); setup +2.46 ps (shift SS); hold +2.41 ps (func SS); hold -6.29 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[1]  with a BUFx4 driver the model is off by setup -5.50 ps (func SS); setup +2.10 ps (shift SS); hold +2.63 ps (func SS); hold -6.06 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[2]  with a BUFx4 driver the model is off by setup -3.72 ps (func SS); setup +3.87 ps (shift SS); hold -7.02 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[3]  with a BUFx4 driver the model is off by setup -6.29 ps (func SS); hold +3.05 ps (func SS); hold -5.65 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[4]  with a BUFx4 driver the model is off by setup -5.66 ps (func SS); hold +2.79 ps (func SS); hold -5.91 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[5]  with a BUFx4 driver the model is off by setup -6.03 ps (func SS); hold +2.97 ps (func SS); hold -5.73 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[6]  with a BUFx4 driver the model is off by setup -4.37 ps (func SS); setup +3.22 ps (shift SS); hold +2.04 ps (func SS); hold -6.65 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[7]  with a BUFx4 driver the model is off by setup -4.76 ps (func SS); setup +2.83 ps (shift SS); hold +2.07 ps (func SS); hold -6.63 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[8]  with a BUFx4 driver the model is off by setup -4.74 ps (func SS); setup +8.57 ps (shift SS); hold +2.20 ps (func SS); hold -12.84 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[9]  with a BUFx4 driver the model is off by setup -4.94 ps (func SS); setup +8.37 ps (shift SS); hold +2.30 ps (func SS); hold -12.74 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[10]  with a BUFx4 driver the model is off by setup -5.87 ps (func SS); setup +7.43 ps (shift SS); hold +2.86 ps (func SS); hold -12.17 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[11]  with a BUFx4 driver the model is off by setup -4.05 ps (func SS); setup +9.26 ps (shift SS); hold -13.18 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[12]  with a BUFx4 driver the model is off by setup -5.87 ps (func SS); setup +7.44 ps (shift SS); hold +2.87 ps (func SS); hold -12.16 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[13]  with a BUFx4 driver the model is off by setup -7.37 ps (func SS); setup +5.93 ps (shift SS); hold +3.77 ps (func SS); hold -11.26 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[14]  with a BUFx4 driver the model is off by setup -5.79 ps (func SS); setup +7.50 ps (shift SS); hold +2.77 ps (func SS); hold -12.27 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[15]  with a BUFx4 driver the model is off by setup -3.75 ps (func SS); setup +9.55 ps (shift SS); hold -13.35 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
 view_port_scan_out[0]  with a BUFx4 driver the model is off by setup -9.15 ps (shift SS); hold +7.64 ps (shift SS): scan_clk's port net, 203 um to the clock-control cells of the frozen clock tree
 view_port_scan_out[1]  with a BUFx4 driver the model is off by setup -9.21 ps (shift SS); hold +7.63 ps (shift SS): scan_clk's port net, 203 um to the clock-control cells of the frozen clock tree
 view_port_scan_out[2]  with a BUFx4 driver the model is off by setup -9.26 ps (shift SS); hold +8.04 ps (shift SS): scan_clk's port net, 203 um to the clock-control cells of the frozen clock tree

@@ -1,7 +1,8 @@
 # release 1.3: ports whose Liberty model misses flat timing by more than 2 ps with the BUFx4 of the block's
-# constraints at every input; make ECO=3 check-views holds each port to its row. Figures: model less flat slack
-# in ps, the worst of SS and FF, written by scripts/check_views.py rows from make ECO=3 check-views on the 1.3
-# layout, run on 2026-12-26 (runs/port_model_rows.rst); the causes are those of 1.2, whose port nets 1.3 keeps
+# constraints at every input; make ECO=3 check-views holds each port to its row. Figures: model less flat
+# slack in ps, the worst of SS and FF in each mode, written by scripts/check_views.py rows from make ECO=3
+# check-views on the 1.3 layout, run on 2026-12-26 (runs/port_model_rows.rst); the causes are those of 1.2,
+# whose port nets 1.3 keeps
 view_port_core_rst_n  with a BUFx4 driver the model is off by setup -5.01 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
 view_port_ctrl_rst_n  with a BUFx4 driver the model is off by setup -2.97 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
 view_port_reg_addr[0]  with a BUFx4 driver the model is off by setup -3.53 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
@@ -46,22 +47,22 @@ view_port_reg_wdata[29]  with a BUFx4 driver the model is off by setup -3.94 ps 
 view_port_reg_wdata[30]  with a BUFx4 driver the model is off by setup -3.90 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
 view_port_reg_wdata[31]  with a BUFx4 driver the model is off by setup -3.87 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
 view_port_reg_write  with a BUFx4 driver the model is off by setup -6.62 ps (func SS); hold +2.25 ps (func SS): north pin over a channel without rows; buffer already at the channel mouth, port net 86 to 95 um
-view_port_scan_in[0]  with a BUFx4 driver the model is off by setup -5.13 ps (func SS); hold -6.31 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[1]  with a BUFx4 driver the model is off by setup -5.50 ps (func SS); hold -6.09 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[2]  with a BUFx4 driver the model is off by setup +3.90 ps (shift SS); hold -7.04 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[3]  with a BUFx4 driver the model is off by setup -6.29 ps (func SS); hold -5.67 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[4]  with a BUFx4 driver the model is off by setup -5.67 ps (func SS); hold -5.93 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[5]  with a BUFx4 driver the model is off by setup -6.04 ps (func SS); hold -5.75 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[6]  with a BUFx4 driver the model is off by setup -4.37 ps (func SS); hold -6.67 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[7]  with a BUFx4 driver the model is off by setup -4.77 ps (func SS); hold -6.65 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[8]  with a BUFx4 driver the model is off by setup +8.59 ps (shift SS); hold -12.86 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[9]  with a BUFx4 driver the model is off by setup +8.38 ps (shift SS); hold -12.75 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[10]  with a BUFx4 driver the model is off by setup +7.46 ps (shift SS); hold -12.19 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[11]  with a BUFx4 driver the model is off by setup +9.28 ps (shift SS); hold -13.20 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[12]  with a BUFx4 driver the model is off by setup +7.45 ps (shift SS); hold -12.19 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[13]  with a BUFx4 driver the model is off by setup -7.37 ps (func SS); hold -11.28 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[14]  with a BUFx4 driver the model is off by setup +7.52 ps (shift SS); hold -12.29 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
-view_port_scan_in[15]  with a BUFx4 driver the model is off by setup +9.57 ps (shift SS); hold -13.37 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[0]  with a BUFx4 driver the model is off by setup -5.13 ps (func SS); setup +2.49 ps (shift SS); hold +2.41 ps (func SS); hold -6.31 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[1]  with a BUFx4 driver the model is off by setup -5.50 ps (func SS); setup +2.12 ps (shift SS); hold +2.64 ps (func SS); hold -6.09 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[2]  with a BUFx4 driver the model is off by setup -3.72 ps (func SS); setup +3.90 ps (shift SS); hold -7.04 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[3]  with a BUFx4 driver the model is off by setup -6.29 ps (func SS); hold +3.05 ps (func SS); hold -5.67 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[4]  with a BUFx4 driver the model is off by setup -5.67 ps (func SS); hold +2.79 ps (func SS); hold -5.93 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[5]  with a BUFx4 driver the model is off by setup -6.04 ps (func SS); hold +2.97 ps (func SS); hold -5.75 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[6]  with a BUFx4 driver the model is off by setup -4.37 ps (func SS); setup +3.25 ps (shift SS); hold +2.04 ps (func SS); hold -6.67 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[7]  with a BUFx4 driver the model is off by setup -4.77 ps (func SS); setup +2.85 ps (shift SS); hold +2.07 ps (func SS); hold -6.65 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[8]  with a BUFx4 driver the model is off by setup -4.74 ps (func SS); setup +8.59 ps (shift SS); hold +2.20 ps (func SS); hold -12.86 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[9]  with a BUFx4 driver the model is off by setup -4.94 ps (func SS); setup +8.38 ps (shift SS); hold +2.30 ps (func SS); hold -12.75 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[10]  with a BUFx4 driver the model is off by setup -5.87 ps (func SS); setup +7.46 ps (shift SS); hold +2.86 ps (func SS); hold -12.19 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[11]  with a BUFx4 driver the model is off by setup -4.05 ps (func SS); setup +9.28 ps (shift SS); hold -13.20 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[12]  with a BUFx4 driver the model is off by setup -5.87 ps (func SS); setup +7.45 ps (shift SS); hold +2.87 ps (func SS); hold -12.19 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[13]  with a BUFx4 driver the model is off by setup -7.37 ps (func SS); setup +5.94 ps (shift SS); hold +3.77 ps (func SS); hold -11.28 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[14]  with a BUFx4 driver the model is off by setup -5.81 ps (func SS); setup +7.52 ps (shift SS); hold +2.77 ps (func SS); hold -12.29 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
+view_port_scan_in[15]  with a BUFx4 driver the model is off by setup -3.75 ps (func SS); setup +9.57 ps (shift SS); hold -13.37 ps (shift SS): north pin over a channel without rows; buffer moved to the channel mouth, port net 86 um
 view_port_scan_out[0]  with a BUFx4 driver the model is off by setup -9.17 ps (shift SS); hold +7.66 ps (shift SS): scan_clk's port net, 203 um to the clock-control cells of the frozen clock tree
 view_port_scan_out[1]  with a BUFx4 driver the model is off by setup -9.22 ps (shift SS); hold +7.65 ps (shift SS): scan_clk's port net, 203 um to the clock-control cells of the frozen clock tree
 view_port_scan_out[2]  with a BUFx4 driver the model is off by setup -9.27 ps (shift SS); hold +8.05 ps (shift SS): scan_clk's port net, 203 um to the clock-control cells of the frozen clock tree
