@@ -139,33 +139,40 @@ release run (``runs/release_1.0.rst``):
 
 With the BUFx4 of the block's constraints driving each input, the same check
 shows where a Liberty pin, which is one capacitance, differs from flat timing,
-which sees the port net's resistance shield part of it from the driver. On
-release 1.1 the difference grew with the length of the port net and exceeded
-2 ps on 101 ports, all with port nets of 70 um or more. Release 1.2 moves the
-input port buffers to the free sites nearest their pins, and ``make ECO=2
-check-views`` judges this case too. On 1.2 every port of the south edge
-(pixel, palette, index, reconstruction and summary streams) is within 2 ps with
-the driver (largest -1.65 ps). 76 ports still miss, and ``signoff/pending``
-lists each with its figure (model less flat, in ps, worst of SS and FF):
+which sees the port net's resistance shield part of it from the driver. The
+difference grows with the length of the port net; release 1.2 moved the input
+port buffers to the free sites nearest their pins, and from 1.2 on
+``check-views`` judges this case too. On release 1.4 (``make ECO=4
+check-views``, models and flat timing both in sign-off's parasitics) every port
+of the south edge (pixel, palette, index, reconstruction and summary streams)
+is within 2 ps with the driver (largest -1.85 ps). 76 ports miss, and
+``signoff/pending`` gives each with its figures (model less flat, in ps, the
+worst of SS and FF in each mode, all at SS), to which ``check-views`` holds
+it:
 
-- the register-port inputs and both reset pins on the north edge: up to
-  -8.2 ps on setup (pessimistic) and +3.8 ps on hold (optimistic);
-- ``scan_in``: up to -7.4 ps on setup and +3.8 ps on hold in func mode
-  (-18.6 and +10.2 on 1.1);
-- ``scan_out`` in shift mode: up to -16.2 ps on setup and +13.7 ps on hold.
+- the 42 register-port inputs, in func mode: setup -3.2 to -15.5 ps
+  (pessimistic), and hold up to +7.4 ps (optimistic) on 36 of them;
+- ``core_rst_n`` and ``ctrl_rst_n``, in func mode: setup -5.4 and -2.4 ps;
+- ``scan_in``: setup up to -10.8 ps in func mode and up to +10.0 ps
+  (optimistic) in shift mode; hold up to +5.4 ps (optimistic) in func mode
+  and up to -14.2 ps in shift mode;
+- ``scan_out``, in shift mode: setup -9.9 to -17.2 ps and hold +8.5 to
+  +14.7 ps (optimistic).
 
-The first two come from the floorplan: every north pin stands over a 13.74 um
-channel between macros, and rows start only at the channel's mouth, 85 um
-below the edge, so no buffer can stand nearer its pin. The third comes from
-``scan_clk``'s port net, 203 um long to the clock-control cells of the clock
-tree. The chip should time the north-edge inputs and the scan ports flat, or
-keep those margins on them when it uses the models. Release 1.0's and 1.1's
-models keep the figures of their own release notes. Release 1.4's models,
-written and judged in sign-off's parasitics (``make ECO=4 check-views``), miss
-by more on the same 76 ports: the register-port inputs up to -15.5 ps on setup
-and +7.4 ps on hold, the resets -5.4 ps, ``scan_in`` -10.8 and +5.4 ps, and
-``scan_out`` in shift -17.2 and +14.7 ps, at SS; the south edge stays within
-1.85 ps. The figures above and in ``signoff/pending`` are 1.2's.
+The first three come from the floorplan: every north pin stands over a
+13.74 um channel between macros, and rows start only at the channel's mouth,
+85 um below the edge, so no buffer can stand nearer its pin. The fourth comes
+from ``scan_clk``'s port net, 203 um long to the clock-control cells of the
+clock tree. In sign-off's extraction each of these nets' run down the channel
+is one resistor of 654 to 2,604 ohm with 30 to 87 % of the net's capacitance
+beyond it; with the finer pieces of the flow's own extraction of the same
+wires, the register-port figures are about half as large
+(``runs/port_model_rows.rst``).
+The chip should time the north-edge inputs and the scan ports flat, or keep
+those margins on them when it uses the models. The models of releases 1.0 to
+1.3 keep the figures of their own release notes; those of 1.2 and 1.3 are
+listed port by port in ``eco/release_1.2/view_ports.pending`` and
+``eco/release_1.3/view_ports.pending``.
 
 Three figures of the timing-model writer are corrected when the files are
 merged: clock-to-output and clock-tree arcs
@@ -661,4 +668,5 @@ Limitations
   input. That loss was not measured on a chip netlist.
 - Capture mode is not timed (see Test).
 - ``signoff/pending`` lists the 76 ports whose models miss flat timing with a
-  BUFx4 at each input (see Views); it was empty at release 1.0.
+  BUFx4 at each input, with release 1.4's figures (see Views); it was empty at
+  release 1.0.

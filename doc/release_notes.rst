@@ -22,9 +22,13 @@ What changed for the chip:
   the same 1,149 timing arcs as 1.3's, and nearly every table's values change,
   since every net's parasitics do; ``make ECO=4 check-views`` judges them
   against flat timing as before. The south edge stays within 2 ps with a BUFx4
-  driver; the 76 pending north-edge and scan ports miss by about twice 1.3's
-  figures (up to -17.2 / +14.7 ps, ``scan_out`` in shift at SS; see the
-  integration notes). The LEF is unchanged.
+  driver. The 76 pending north-edge and scan ports miss by more than on 1.3:
+  the register-port inputs by up to -15.5 / +7.4 ps against -8.2 / +3.8, and
+  ``scan_out`` in shift by up to -17.2 / +14.7 ps against -16.2 / +13.7,
+  because sign-off's extraction gives each of their port nets' runs down the
+  channel as one resistor. ``signoff/pending`` gives each port's figures in
+  each mode, and ``check-views`` holds the port to them (see the integration
+  notes). The LEF is unchanged.
 - The skew, margin and view figures of 1.4 are taken in sign-off's parasitics:
   the core domain spreads over 50.4 ps at SS and 33.1 ps at FF with its SRAM
   clock pins (the same tree that read 52.8 and 35.0 ps in the flow's own

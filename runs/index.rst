@@ -364,3 +364,13 @@ Runs
      - 0
      - 125,520
      - 46,759
+   * - release 1.4 pending port rows, ``make ECO=4 check-views`` (``port_model_rows.rst``)
+     - 76958be
+     - project check only, no layout change; 76 ports as their rows give
+     -
+     -
+     -
+     -
+     -
+     - 125,520
+     - 46,759

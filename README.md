@@ -37,8 +37,10 @@ Release 1.4 is commit 8074216 (final DEF MD5 64c01559). Both workloads of
 one `make ECO=4 signoff` in the working build folder (`runs/release_1.4.rst`,
 19:07 to 23:07 UTC on 2026-12-25; the whole runs at 8074216, the project
 checks at c408c94, which changes only how the Makefile names the extraction's
-program). The release bars
-(`--release`) were not run for 1.4. The table gives the targets against that
+program). `make ECO=4 check-views` ran again at 76958be, which holds each
+pending port to its row's figures and gives the rows 1.4's figures
+(`runs/port_model_rows.rst`). The release bars (`--release`) were not run for
+1.4. The table gives the targets against that
 run: "sign-off run" names its whole runs and "1.4 checks" its project checks
 with `ECO=4`. SRAM figures are estimates.
 
@@ -60,19 +62,20 @@ with `ECO=4`. SRAM figures are estimates.
 | Die area, cells | at most 72,700 um2 | 72,056 um2; 125,520 placed cells | sign-off `goals` |
 | Equivalence | the final netlist equals the patched RTL | equivalent (`make ECO=4 equivalence`); both damaged netlists proved different; sign-off `equiv` and `rtl` pass | 1.4 checks, sign-off run |
 | Testbench, coverage, mutants on the patched RTL | pass, 90 %, 85 % and 70 % | 17 bench and 24 gate-simulation items pass; 100 % of lines and branches; 29 of 30 and 20 of 20 mutants caught | sign-off run |
-| Hand-off models with a BUFx4 at each input / with 60 ps edges | within 2 ps of flat timing | with a BUFx4, the south edge within 2 ps (largest -1.85 ps) and the 76 ports in `signoff/pending` (register port up to -15.5 / +7.4 ps, resets -5.4 ps, `scan_in` -10.8 / +5.4 ps, `scan_out` in shift -17.2 / +14.7 ps, larger than 1.3's in sign-off's parasitics); with 60 ps edges every port within 1.19 ps | `make ECO=4 check-views`, 1.4 checks |
+| Hand-off models with a BUFx4 at each input / with 60 ps edges | within 2 ps of flat timing | with a BUFx4, the south edge within 2 ps (largest -1.85 ps) and the 76 ports in `signoff/pending`, each held to its row's figures (register port setup up to -15.5 ps, hold +7.4 ps; resets -5.4 ps; `scan_in` -10.8 ps setup and +5.4 ps hold in func, +10.0 / -14.2 ps in shift; `scan_out` in shift -17.2 / +14.7 ps); with 60 ps edges every port within 1.19 ps | `make ECO=4 check-views` at 76958be (`runs/port_model_rows.rst`) |
 
-Open for 1.4: the 76 ports in `signoff/pending`, as for 1.2 and 1.3; the
-hold buffer is a new cell in a free site, and no metal-only fix has been tried
+Open for 1.4: the 76 ports in `signoff/pending`, whose rows give release
+1.4's figures and causes, and which `make ECO=4 check-views` holds to them;
+sign-off's extraction gives each of their port nets' runs down the channel as
+one resistor, which makes the register-port figures about twice those of the
+flow's own extraction (`runs/port_model_rows.rst`); the hold buffer is a new cell in a free site, and no metal-only fix has been tried
 on the spares (design review S4, S5); the four-lane RTL is not synthesized or
 laid out, and the main testbench, which measures the interval at each unit's
 last beat, would report up to 358 cycles at four lanes
 (`runs/lane_interval.rst`); the stages of 1.0 to 1.3 extract without the
 vias' resistance, so their own reports read via-rich paths a few ps fast
-(`runs/sram_input_hold.rst`). In sign-off's parasitics the pending ports'
-models miss flat timing by about twice 1.3's figures, which the rows of
-`signoff/pending` still give; the cause was not looked into. Releases 1.0 to
-1.3 fail the skew or the margin check as they now stand.
+(`runs/sram_input_hold.rst`). Releases 1.0 to 1.3 fail the skew or the
+margin check as they now stand.
 
 ## Release 1.3
 
