@@ -25,6 +25,8 @@ STAGE_BUILD := $(BUILD)
 SIGNOFF_CONFIG := signoff/platypus_pal.toml
 endif
 FROZEN_RESULTS := $(abspath $(BUILD)/results)
+# a comma inside a $(call) argument
+comma := ,
 include flow/config.mk
 include tools/flow.mk
 
@@ -273,7 +275,8 @@ check-chains: $(patsubst %.v,%.odb,$(subst final.v,eco.v,$(CHAIN_NETLIST)))
 		else echo "$$case fails as it should: $$(grep FAIL $(LOGS)/$$(basename $$case).log | head -1)"; fi; \
 	done
 
-# routed slack and router markers against the pending list, and a bad case that must fail
+# routed slack and router markers against the pending list, where a miss stands in a row with its figure,
+# and bad cases that must fail: a hold miss, unrouted nets, and a row whose figure is smaller than the miss
 check-route: $(RESULTS)/eco.odb
 	python3 scripts/check_route.py $(REPORTS)/eco_summary.rpt $(REPORTS)/eco_drc.rpt signoff/pending
 	@if python3 scripts/check_route.py tests/cases/route_summary_hold_miss.rpt tests/cases/route_drc_clean.rpt \
@@ -284,9 +287,13 @@ check-route: $(RESULTS)/eco.odb
 		tests/cases/route_pending_empty.txt > $(LOGS)/route_unrouted_case.log 2>&1; then \
 		echo "tests/cases/route_summary_unrouted.rpt passed but must fail"; exit 1; \
 	else echo "tests/cases/route_summary_unrouted.rpt fails as it should: $$(grep FAIL $(LOGS)/route_unrouted_case.log | head -1)"; fi
+	@if python3 scripts/check_route.py tests/cases/route_summary_hold_miss.rpt tests/cases/route_drc_clean.rpt \
+		tests/cases/pending_route_hold_smaller.txt > $(LOGS)/route_pending_case.log 2>&1; then \
+		$(call must_fail,tests/cases/pending_route_hold_smaller.txt,$(LOGS)/route_pending_case.log,FAIL route_hold_func_FF is missed by -4.0 ps$(comma) more than its row)
 
-# SLVT share and hold-buffer area of the routed design against the scan netlist's layout, and two
-# bad cases that must fail: SLVT-heavy cells, and added buffers that hold repair did not name
+# SLVT share and hold-buffer area of the routed design against the scan netlist's layout, where a miss
+# stands in a row with its figure, and three bad cases that must fail: SLVT-heavy cells, added buffers
+# that hold repair did not name, and a row whose SLVT figure is smaller than the share
 TARGET_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 check-targets: $(RESULTS)/eco.odb
@@ -297,6 +304,9 @@ check-targets: $(RESULTS)/eco.odb
 	@if python3 scripts/check_targets.py tests/cases/targets_hold_heavy.def tests/cases/targets_hold_reference.def \
 		tests/cases/route_pending_empty.txt $(TARGET_LEFS) > $(LOGS)/targets_hold_case.log 2>&1; then \
 		$(call must_fail,tests/cases/targets_hold_heavy.def,$(LOGS)/targets_hold_case.log,FAIL hold_buffer_area)
+	@if python3 scripts/check_targets.py tests/cases/targets_slvt_heavy.def tests/cases/targets_slvt_heavy.def \
+		tests/cases/pending_slvt_smaller.txt $(TARGET_LEFS) > $(LOGS)/targets_pending_case.log 2>&1; then \
+		$(call must_fail,tests/cases/pending_slvt_smaller.txt,$(LOGS)/targets_pending_case.log,FAIL slvt_share is missed at 75.0 %$(comma) more than its row)
 
 # the checks below read the results as they are and build nothing; their files go to CHECKS
 CHECKS ?= $(STAGE_BUILD)/checks
@@ -525,7 +535,9 @@ x-check-netlist:
 		|| { grep -h "FAIL\|rror" $(X_CHECK_NETLIST)/sim.log | head -20; echo "FAIL x-check-netlist, see $(X_CHECK_NETLIST)/sim.log"; exit 1; }
 	@grep "^x_check: PASS" $(X_CHECK_NETLIST)/sim.log || { echo "FAIL x-check-netlist: no result in $(X_CHECK_NETLIST)/sim.log"; exit 1; }
 
-# skew of the routed trees at SS and FF, judged against the target, and a bad case that must fail
+# skew of the routed trees at SS and FF, judged against the target, where a miss stands in a row with
+# its figure, and bad cases that must fail: a group over the target, a row for a met group, and a row
+# whose figure is smaller than the skew
 SKEW_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(REPORTS)/route_clocks_$(mode)_$(corner).rpt))
 SKEW_CASE := tests/cases/skew_shift_fall_over.rpt
 skew: $(RESULTS)/eco.odb
@@ -539,6 +551,9 @@ skew: $(RESULTS)/eco.odb
 		> $(LOGS)/pending_skew_met.txt
 	@if python3 scripts/check_skew.py --pending $(LOGS)/pending_skew_met.txt $(SKEW_REPORTS) > $(LOGS)/skew_pending_case.log 2>&1; then \
 		$(call must_fail,a pending row for the met core skew,$(LOGS)/skew_pending_case.log,FAIL skew_func_core_SS is pending but met)
+	@if python3 scripts/check_skew.py --pending tests/cases/pending_skew_smaller.txt $(filter-out %shift_FF.rpt,$(SKEW_REPORTS)) \
+		$(SKEW_CASE) > $(LOGS)/skew_figure_case.log 2>&1; then \
+		$(call must_fail,tests/cases/pending_skew_smaller.txt,$(LOGS)/skew_figure_case.log,FAIL skew_shift_fall_FF: skew 61.3 ps$(comma) more than its row)
 
 # the block's own margins for the chip's flat timing, on internal paths of the routed layout, with
 # port paths listed beside them, in sign-off's parasitics and timer: an extraction of the final DEF of
@@ -691,7 +706,6 @@ check-pins:
 # signoff/pending and the earlier releases' in their ECO folders; with 1.4, release 1.2's rows and
 # the list without scan_in[3] must fail
 CHECK_VIEWS = $(CHECKS_DIR)/views
-comma := ,
 VIEW_ROWS_2 := eco/release_1.2/view_ports.pending
 VIEW_ROWS_3 := eco/release_1.3/view_ports.pending
 VIEW_ROWS_4 := signoff/pending

@@ -150,6 +150,26 @@ Each way to fail was seen once:
   figures, and a row taken out (judge fails the port, and rows refuses to
   write).
 
+The same cause in the other checks
+----------------------------------
+
+``check_skew.py``, ``check_route.py`` and ``check_targets.py`` also passed any
+miss whose key the pending list gave, whatever its size. None of their keys is
+in the list now, so no figure of 1.4 was out of date. Each now holds its row to
+a figure in the form that it prints, to the digits printed, and fails a miss
+larger than the figure, a figure other than the measured one, and a row
+without a figure: ``skew 63.2 ps`` for ``skew_MODE_GROUP_CORNER``, ``hold
+-4.0 ps`` or ``setup -4.0 ps`` for ``route_hold_SCENE`` and
+``route_setup_SCENE``, ``12 markers`` for ``route_drc``, and ``33.1 %`` or
+``7.12 %`` for ``slvt_share`` and ``hold_buffer_area``. Each has a committed
+case that must fail in make (``tests/cases/pending_skew_smaller.txt``,
+``pending_route_hold_smaller.txt``, ``pending_slvt_smaller.txt``: a row whose
+figure is smaller than the bad case's miss), and the other ways to fail were
+seen once by hand on the same bad cases, with the row's figure equal (passes),
+larger (fails) and missing (fails), and for ``route_drc`` on a report of three
+markers. ``make ECO=4 check-route check-targets skew`` passes, and its six
+older and three new cases fail as they must.
+
 Runs
 ----
 

@@ -44,16 +44,27 @@ def read_markers(path):
 
 
 def read_pending(path):
-    keys = set()
+    """{key: the row's text} of the project's own rows (first words without a colon)."""
+    rows = {}
     with open(path) as pending:
         for line in pending:
             fields = line.split()
             if fields and not fields[0].startswith("#") and ":" not in fields[0]:
-                keys.add(fields[0])
-    return keys
+                rows[fields[0]] = line
+    return rows
 
 
-# a miss passes only while pending lists its key, and a listed key that is met fails
+def row_figure(key, line):
+    """The figure that a route_ row gives: "setup -1.2 ps" or "hold -1.2 ps" for a slack, "12 markers"
+    for route_drc; None where it gives none."""
+    if key == "route_drc":
+        match = re.search(r"\b(\d+) markers\b", line)
+    else:
+        match = re.search(rf"\b{key.split('_')[1]} (-\d+\.\d) ps\b", line)
+    return match.group(1) if match else None
+
+
+# a miss passes only while pending lists its key with its figure, and a listed key that is met fails
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
@@ -61,26 +72,36 @@ def main():
     markers = read_markers(sys.argv[2])
     pending = read_pending(sys.argv[3])
 
-    missed = set()
+    missed = {}
     for scene, (setup, _, hold, _) in slack.items():
         print(f"{scene}: setup {setup:+.1f} ps, hold {hold:+.1f} ps")
         if setup < 0:
-            missed.add(f"route_setup_{scene}")
+            missed[f"route_setup_{scene}"] = (f"{setup:.1f}", -setup)
         if hold < 0:
-            missed.add(f"route_hold_{scene}")
+            missed[f"route_hold_{scene}"] = (f"{hold:.1f}", -hold)
     print(f"router markers: {markers}")
     print(f"unrouted nets: {unrouted}")
     if unrouted:
         fail(f"{unrouted} signal nets have no wire")
     if markers:
-        missed.add("route_drc")
+        missed["route_drc"] = (str(markers), markers)
 
-    for key in sorted(missed - pending):
+    for key in sorted(set(missed) - set(pending)):
         fail(f"{key} is missed and not pending")
     for key in sorted(key for key in pending if key.startswith("route_") and key not in missed):
         fail(f"{key} is pending but met: remove the row")
-    for key in sorted(missed & pending):
-        print(f"pending {key}")
+    for key in sorted(set(missed) & set(pending)):
+        written, size = missed[key]
+        figure = row_figure(key, pending[key])
+        unit = "markers" if key == "route_drc" else "ps"
+        if figure is None:
+            fail(f"{key} is missed by {written} {unit}, and its row gives no figure")
+        elif size > abs(float(figure)) + (0 if key == "route_drc" else 0.05):
+            fail(f"{key} is missed by {written} {unit}, more than its row's {figure} {unit}")
+        elif figure != written:
+            fail(f"{key}: its row gives {figure} {unit}, and this layout {written}")
+        else:
+            print(f"pending {key}: {written} {unit}, as its row gives")
 
     if failures:
         sys.exit(1)

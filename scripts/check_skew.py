@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """usage: check_skew.py [--pending PENDING] REPORT...
 
-A group over the limit passes only while PENDING lists it as skew_MODE_GROUP_CORNER, and a listed
-group that is met fails."""
+A group over the limit passes only while PENDING lists it as skew_MODE_GROUP_CORNER with its figure,
+"skew 63.2 ps", to 0.1 ps as reported here: a skew larger than the row's figure, or other than it, fails,
+and so do a row without a figure and a listed group that is met."""
 import re
 import sys
 
@@ -37,13 +38,20 @@ def read_report(path):
 
 
 def read_pending(path):
+    """{key: figure as written, or None} of the rows whose key starts with skew_."""
+    rows = {}
     with open(path) as pending:
-        return {line.split()[0] for line in pending if line.split() and line.split()[0].startswith("skew_")}
+        for line in pending:
+            fields = line.split()
+            if fields and fields[0].startswith("skew_"):
+                figure = re.search(r"\bskew (\d+\.\d) ps\b", line)
+                rows[fields[0]] = figure.group(1) if figure else None
+    return rows
 
 
 def main():
     arguments = sys.argv[1:]
-    pending = set()
+    pending = {}
     if arguments[:1] == ["--pending"]:
         if len(arguments) < 2:
             sys.exit(__doc__)
@@ -85,8 +93,17 @@ def main():
                 if skew > LIMIT_PS and key not in pending:
                     print(f"FAIL {name} in {mode} at {corner}: skew {skew:.1f} ps over {LIMIT_PS:g} ps")
                     failed = True
+                elif skew > LIMIT_PS and pending[key] is None:
+                    print(f"FAIL {key}: skew {skew:.1f} ps, and its row gives no figure (skew NN.N ps)")
+                    failed = True
+                elif skew > LIMIT_PS and skew > float(pending[key]) + 0.05:
+                    print(f"FAIL {key}: skew {skew:.1f} ps, more than its row's {pending[key]} ps")
+                    failed = True
+                elif skew > LIMIT_PS and f"{skew:.1f}" != pending[key]:
+                    print(f"FAIL {key}: its row gives skew {pending[key]} ps, and this layout {skew:.1f} ps")
+                    failed = True
                 elif skew > LIMIT_PS:
-                    print(f"pending {key}: skew {skew:.1f} ps over {LIMIT_PS:g} ps, not met")
+                    print(f"pending {key}: skew {skew:.1f} ps over {LIMIT_PS:g} ps, not met, as its row gives")
                 elif key in pending:
                     print(f"FAIL {key} is pending but met: remove the row")
                     failed = True

@@ -47,8 +47,15 @@ def read_design(path):
 
 
 def read_pending(path):
+    """{key: the figure that the row gives, "33.1 %", or None} of the project's own rows."""
+    rows = {}
     with open(path) as pending:
-        return {line.split()[0] for line in pending if line.split() and ":" not in line.split()[0]}
+        for line in pending:
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                figure = re.search(r"\s(\d+\.\d+) %", line)
+                rows[fields[0]] = figure.group(1) if figure else None
+    return rows
 
 
 # buffers and delay cells that a repair added after scan insertion, on data nets; every hold
@@ -105,15 +112,26 @@ def main():
           f"{added_area:.1f} um2 (limit under {HOLD_LIMIT_PCT:g} %); those named by hold repair {named_pct:.2f} %")
 
     failed = False
-    for key, missed in (("slvt_share", slvt_pct > SLVT_LIMIT_PCT), ("hold_buffer_area", hold_pct >= HOLD_LIMIT_PCT)):
+    # a missed target stands in a row with its figure, to the digits printed above
+    for key, missed, measured in (("slvt_share", slvt_pct > SLVT_LIMIT_PCT, f"{slvt_pct:.1f}"),
+                                  ("hold_buffer_area", hold_pct >= HOLD_LIMIT_PCT, f"{hold_pct:.2f}")):
         if missed and key not in pending:
             print(f"FAIL {key} is missed and not pending")
             failed = True
         elif not missed and key in pending:
             print(f"FAIL {key} is pending but met: remove the row")
             failed = True
+        elif missed and pending[key] is None:
+            print(f"FAIL {key} is missed at {measured} %, and its row gives no figure")
+            failed = True
+        elif missed and float(measured) > float(pending[key]):
+            print(f"FAIL {key} is missed at {measured} %, more than its row's {pending[key]} %")
+            failed = True
+        elif missed and measured != pending[key]:
+            print(f"FAIL {key}: its row gives {pending[key]} %, and this layout {measured} %")
+            failed = True
         elif missed:
-            print(f"pending {key}")
+            print(f"pending {key}: {measured} %, as its row gives")
     if failed:
         sys.exit(1)
     print("check_targets: SLVT share and hold-buffer area are as listed")
