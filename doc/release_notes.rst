@@ -90,7 +90,7 @@ What changed for the chip:
 - Liberty (``eco/release_1.2/views/``): with a BUFx4 driving each input, every
   south-edge port (the five streams) now agrees with flat timing within 2 ps
   (it missed by up to -9.9 ps setup and +4.6 ps hold on 1.1). 76 ports still
-  miss and stay in ``signoff/pending`` with their figures: the register-port
+  miss and stay pending with their figures (``eco/release_1.2/view_ports.pending``): the register-port
   and reset inputs (up to -8.2 / +3.8 ps) and ``scan_in`` (up to -7.4 / +3.8
   ps, from -18.6 / +10.2) on the north edge, whose pins stand 85 um from the
   nearest row, and ``scan_out`` in shift mode (-16.2 / +13.7 ps), which comes

@@ -121,9 +121,9 @@ checks with `ECO=3`. SRAM figures are estimates.
 | Die area, cells | at most 72,700 um2 | 72,056 um2; 125,519 placed cells | sign-off `goals` |
 | Equivalence | the final netlist equals the patched RTL | equivalent (`make ECO=3 equivalence`), and 1.2's routed netlist too; sign-off `equiv` and `rtl` pass | 1.3 checks, a run of `make ECO=3 equivalence` on 1.2's netlist, sign-off run |
 | Testbench, coverage, mutants on the patched RTL | pass, 90 %, 85 % and 70 % | 17 bench and 24 gate-simulation items pass; 100 % of lines and branches; 29 of 30 and 20 of 20 mutants caught | sign-off run |
-| Hand-off models with a BUFx4 at each input / with 60 ps edges | within 2 ps of flat timing | with a BUFx4, the south edge within 2 ps (largest -1.65 ps) and the 76 ports in `signoff/pending` as on 1.2 (register port and resets up to -8.2 / +3.8 ps, `scan_in` -7.4 / +3.8 ps, `scan_out` in shift -16.2 / +13.7 ps); with 60 ps edges every port within 1.18 ps | `make ECO=3 check-views`, 1.3 checks |
+| Hand-off models with a BUFx4 at each input / with 60 ps edges | within 2 ps of flat timing | with a BUFx4, the south edge within 2 ps (largest -1.65 ps) and the 76 ports of `eco/release_1.3/view_ports.pending` (register port and resets up to -8.2 / +3.8 ps, `scan_in` -7.4 / +3.8 ps in func and +9.6 / -13.4 ps in shift, `scan_out` in shift -16.2 / +13.7 ps); with 60 ps edges every port within 1.18 ps | `make ECO=3 check-views`, 1.3 checks |
 
-Open for 1.3: the 76 ports in `signoff/pending`, as for 1.2; no metal-only fix
+Open for 1.3: the 76 ports of `eco/release_1.3/view_ports.pending`; no metal-only fix
 has been tried on the spares (design review S4, S5); the four-lane RTL is not
 synthesized or laid out, and the main testbench, which measures the interval
 at each unit's last beat, would report up to 358 cycles at four lanes
@@ -182,7 +182,7 @@ SS on 1.1 and 362.0 / 418.0 ps on 1.2, and 227.2 / 259.1 against 226.8 /
 259.5 ps at FF (`make ECO=1 views` in the working build folder, `make ECO=2
 views` there and again in the release run).
 
-Open for 1.2: the 76 ports in `signoff/pending`; no
+Open for 1.2: the 76 ports of `eco/release_1.2/view_ports.pending`; no
 metal-only fix has been tried on the spares (design review S4, S5).
 
 ## Release 1.1
