@@ -213,6 +213,14 @@ kind:
 - ``scan_out`` (16), shift: setup -9.90 to -17.16 ps, hold +8.48 to
   +14.65 ps.
 
+Continuous integration: a dry run of ``.ci/run`` at 1e0276f, in a fresh clone
+with its build folder linked to a copy of the CI cache as the last landing left
+it (1.0 to 1.4 built), with ``nice`` and an environment of ``PATH`` alone,
+passed in 2,544 s (01:26 to 02:09 UTC, nothing else running). No layout stage
+reran; 1.4's final DEF is MD5 64c01559; 29 must-fail cases failed as they
+should, among them release 1.2's rows and the three new rows of the other
+checks.
+
 Not done: the whole sign-off runs were not repeated, since the rows' keys are
 the project's own and no layout, view or constraint changed; sign-off's
 ``lock`` check read the new list (``--only lock``, PARTIAL as expected).

@@ -298,13 +298,14 @@ targets: `make ci-1.0` (1.0's census of inverters, chain, route, target, skew,
 margin, view and equivalence checks), `make ECO=1 eco-ci` (1.1's), `make ECO=2
 eco2-ci` (1.2's) and `make ECO=3 eco3-ci` (1.3's). The skew check counts the
 SRAM clock pins, so 1.0 to 1.2 fail it at 110.9 ps, and the margin check reads
-sign-off's parasitics, so 1.3 fails it at 9.4 ps; only 1.4 meets both. Two dry runs of `.ci/run`, each in a fresh clone with its build
-folder linked to a copy of the CI cache as the last landing left it (1.0 to
-1.3 built), passed beside the whole sign-off runs: at 8074216 in 5,007 s and at
-c408c94 in 4,892 s (82 minutes, 2026-12-25 20:43 to 22:05 UTC), both
-rebuilding 1.4's final DEF byte for byte (`runs/release_1.4.rst`). That is
-within the 180-minute limit and over the 30 minutes aimed at. A dry run from
-an empty cache was not made for 1.4; 1.3's took 67 minutes.
+sign-off's parasitics, so 1.3 fails it at 9.4 ps; only 1.4 meets both. A dry run of `.ci/run` at 1e0276f, in a fresh
+clone with its build folder linked to a copy of the CI cache as the last
+landing left it (1.0 to 1.4 built), with `nice` and an environment of `PATH`
+alone, passed in 2,544 s (42 minutes, 2026-12-26 01:26 to 02:09 UTC, nothing
+else running); no layout stage reran, and 1.4's final DEF is MD5 64c01559
+(`runs/port_model_rows.rst`). That is within the 180-minute limit and over the
+30 minutes aimed at. A dry run from an empty cache was not made for 1.4; 1.3's
+took 67 minutes.
 
 `make gds` rebuilds release 1.0's layout stages from the committed files,
 `make ECO=1 gds` its ECO on top, `make ECO=2 gds` release 1.2's ECO on that,
